@@ -1,0 +1,93 @@
+# ARGUMENTS
+set options [dict create threads 8 kit build/kit macro_libs {} macro_lefs {} blackbox {} effort medium]
+foreach word $argv {
+    set at [string first = $word]
+    dict set options [string range $word 0 [expr {$at - 1}]] [string range $word [expr {$at + 1}] end]
+}
+set top [dict get $options top]
+set out [dict get $options out]
+file mkdir $out
+
+proc lines {path} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    return [lsearch -all -inline -not [split $text \n] {}]
+}
+
+# LIBRARIES
+foreach library [lines [dict get $options kit]/lib_ss.list] {
+    read_liberty $library
+}
+foreach library [dict get $options macro_libs] {
+    read_liberty $library
+}
+
+# Flops must have a scan twin, so DFFHQx4 and DFFLQx4 stay out. DFFASRHQNx1 has none either, but the
+# reset synchronizers need its clear and stay off the chains. Scan flops come with the chains.
+set_dont_use {DFFHQx4_* DFFLQx4_* SDF* ICG* DHL* DLL*}
+
+read_lef [dict get $options tech_lef]
+foreach lef [lines [dict get $options kit]/lef.list] {
+    read_lef $lef
+}
+foreach lef [dict get $options macro_lefs] {
+    read_lef $lef
+}
+
+# DESIGN
+set rtl_options [list -top $top]
+foreach module [dict get $options blackbox] {
+    lappend rtl_options -blackbox $module
+}
+read_rtl {*}$rtl_options {*}[lines [dict get $options files]]
+
+# Registers keep their names, values and polarity, so that the equivalence and RTL checks pair them.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_thread_count [dict get $options threads]
+
+# CONSTRAINTS
+set SIGNOFF_MODE func
+read_sdc -read_dir /opt/signoff [dict get $options sdc]
+
+# Port budgets count from the mean clock arrival at the registers, so the clocks are given no latency.
+# Left alone, synthesis would count the ports from the clock pin and charge them the whole tree.
+set_clock_latency 0 [all_clocks]
+
+# SYNTHESIS
+synthesize -effort [dict get $options effort]
+
+report_results > $out/synth_results.txt
+report_estimate > $out/synth_estimate.txt
+report_checks -path_count 10 > $out/synth_paths.txt
+report_cell_usage > $out/synth_cells.txt
+write_netlist $out/synth.v
+
+# FIGURES
+set standard 0
+set slvt 0
+set flops 0
+set macros 0
+foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    if {![string match *_ASAP7_75t_* $master]} {
+        incr macros
+        continue
+    }
+    incr standard
+    if {[string match *_SL $master]} {
+        incr slvt
+    }
+    if {[regexp {^(DFF|SDF)} $master]} {
+        incr flops
+    }
+}
+set share [expr {$standard ? 100.0 * $slvt / $standard : 0.0}]
+set figures [format "%s cells %d flops %d slvt_percent %.1f macros %d worst_slack_ps %.1f" \
+    $top $standard $flops $share $macros [worst_slack -max]]
+puts $figures
+set handle [open $out/synth_figures.txt w]
+puts $handle $figures
+close $handle
