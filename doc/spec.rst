@@ -332,19 +332,19 @@ Pipeline
      - Cycles
    * - address to SRAM output, registered at the group multiplexer
      - 2
-   * - bus register at the lane (angle and table read in parallel)
+   * - bus register at the lane (the angle theta formed in parallel)
      - 1
-   * - equalization of bin and mirror
+   * - equalization of bin and mirror; psi and both table reads in the second cycle
      - 2
    * - rotation and image basis
      - 2
-   * - image term
+   * - image term, then removal with its saturation
      - 2
-   * - removal, slicing and error vector
+   * - slicing, error vector and the phase-error table read
      - 1
    * - sum products
      - 2
-   * - accumulator update
+   * - accumulator update, with the products by ``kc`` and ``s``
      - 1
    * - total, bin-store read to accumulator update (limit 15)
      - 13

@@ -6,6 +6,9 @@ foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 
+# THREADS
+set_thread_count $::env(LAYOUT_THREADS)
+
 # WIRE MODEL
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5

@@ -1,6 +1,7 @@
 source flow/common.tcl
 read_db $::env(ABSTRACT_DB)
-read_sdc $::env(VIEW_SDC_FILE)
+set ::writing_views 1
+read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 # VIEWS

@@ -1,0 +1,75 @@
+PYTHON ?= python3
+PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+SYNTH_THREADS := 8
+SYNTH_EFFORT := high
+
+include tools/tools.mk
+-include flow/layout.mk
+
+.PHONY: kit synth-slice synth-top check-kit check-kit-selftest bench test FORCE
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := test
+
+test: kit check-kit-selftest bench
+
+# CELL LIST
+KIT_SOURCES := $(foreach family,AO INVBUF OA SEQ SIMPLE,$(foreach threshold,LVT RVT SLVT, \
+	$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(family)_$(threshold)_*.lib*))) \
+	$(foreach tag,L R SL,$(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_*.lef))
+
+kit: build/kit/approved_cells.txt
+
+build/kit/approved_cells.txt: build/kit/inputs.sha
+	$(PYTHON) kit/approved_cells.py --platform $(PLATFORM) --out build/kit
+
+build/kit/inputs.sha: FORCE
+	@$(PYTHON) scripts/stamp.py $@ kit/approved_cells.py $(KIT_SOURCES)
+
+check-kit: build/ula_slice/synth.v build/katla_ula/synth.v
+	$(PYTHON) kit/check_cells.py --approved build/kit/approved_cells.txt $^
+
+# The check must fail on a netlist with a four-input NAND and an SLVT flop.
+check-kit-selftest: build/kit/approved_cells.txt
+	@if $(PYTHON) kit/check_cells.py --approved $< tests/cases/kit/off_list.v > build/kit/selftest.log; then \
+		cat build/kit/selftest.log; echo "check-kit-selftest: the off-list netlist passed"; exit 1; fi
+	@grep -q NAND4xp75_ASAP7_75t_R build/kit/selftest.log
+	@grep -q DFFHQNx1_ASAP7_75t_SL build/kit/selftest.log
+	@echo "check-kit-selftest: the off-list netlist failed, as it must"
+
+# SYNTHESIS
+SRAMS := fakeram_256x128 fakeram7_256x32 fakeram_256x64 fakeram7_64x256
+SRAM_LIBS := $(SRAMS:%=$(PLATFORM)/lib/NLDM/%.lib)
+SRAM_LEFS := $(SRAMS:%=$(PLATFORM)/lef/%.lef)
+SLICE_RTL := $(shell $(PYTHON) scripts/design_files.py ula_slice --design designs/ula_slice.json)
+TOP_RTL := $(shell $(PYTHON) scripts/design_files.py katla_ula --design design.json --stop ula_slice)
+SLICE_VIEWS := $(wildcard build/ula_slice/ula_slice_slow.lib build/ula_slice/ula_slice.lef)
+SYNTH_SETTINGS := --text "$(SYNTHESIS_VERSION)" --text "threads $(SYNTH_THREADS) effort $(SYNTH_EFFORT)" tools/synth.tcl build/kit/inputs.sha
+
+synth-slice: build/ula_slice/synth.v
+	@cat build/ula_slice/synth_figures.txt
+
+synth-top: build/katla_ula/synth.v
+	@cat build/katla_ula/synth_figures.txt
+
+build/ula_slice/synth.v: build/ula_slice/synth.sha
+	@printf '%s\n' $(SLICE_RTL) > build/ula_slice/rtl.f
+	$(call synthesize,ula_slice,$(SRAM_LIBS),$(SRAM_LEFS),)
+
+build/ula_slice/synth.sha: build/kit/approved_cells.txt FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(SYNTH_SETTINGS) constraints/ula_slice.sdc $(SLICE_RTL) $(SRAM_LIBS) $(SRAM_LEFS)
+
+# The slice is hardened: the top reads its views once they exist, and a black box before.
+build/katla_ula/synth.v: build/katla_ula/synth.sha
+	@printf '%s\n' $(TOP_RTL) > build/katla_ula/rtl.f
+	$(call synthesize,katla_ula,$(filter %.lib,$(SLICE_VIEWS)),$(filter %.lef,$(SLICE_VIEWS)),ula_slice)
+
+build/katla_ula/synth.sha: build/kit/approved_cells.txt FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(SYNTH_SETTINGS) constraints/katla_ula.sdc $(TOP_RTL) $(SLICE_VIEWS)
+
+# SIGN-OFF
+bench:
+	signoff run signoff/ula_slice.toml --only lock,design,bench
+	signoff run signoff/katla_ula.toml --only lock,design,bench
+
+FORCE:

@@ -1,0 +1,147 @@
+Floorplan and clocking
+======================
+
+katla-ula is hardened in two levels. The slice ``ula_slice`` is placed six
+times in the top ``katla_ula``, in three columns and two rows that face a
+middle band. The band carries the bin streams from the west edge to every
+slice and holds the top's own logic. This note derives the main sizes and
+margins; the scripts in ``flow/`` compute the outlines from the synthesized
+netlists, so the figures here are those of the run named in the text.
+
+Slice
+-----
+
+Outline
+~~~~~~~
+
+The core holds the standard cells, taps and macros at the starting
+utilization of 62%, in an outline of 1.3:1::
+
+   core area = (cell area + macro area) / 0.62
+   height    = sqrt(core area / 1.3), rounded up to two rows (0.54 um)
+   width     = core area / height, rounded up to a site (0.054 um)
+
+The die is the core plus 1.08 um on every side. The thirteen SRAMs take
+16,806 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - ``fakeram_256x128`` (bin store)
+     - 9
+     - 16.72 x 84.0
+     - 12,640
+   * - ``fakeram7_64x256`` (sums)
+     - 2
+     - 33.25 x 46.8
+     - 3,112
+   * - ``fakeram_256x64`` (corrections)
+     - 1
+     - 16.72 x 42.0
+     - 702
+   * - ``fakeram7_256x32`` (allocation map)
+     - 1
+     - 8.36 x 42.0
+     - 351
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The slice's signal pins are all on its north edge, which faces the band. The
+far (south) edge takes the bin store:
+
+- The nine banks stand in a row on the south edge of the core, in pairs
+  mirrored about their pin edges (bank 0 MY, bank 1 R0, bank 2 MY and so on),
+  so two banks share each pin channel. The five channels are 7 um wide, and
+  the row is 185.5 um long. A soft placement blockage keeps logic out of the
+  channels, whose M5 tracks carry the 1,152 read-data bits south, over the
+  banks (which obstruct M1 to M4 only) and out into the logic.
+- The two sums memories stand in an east column from the south edge, and
+  the corrections and map memories side by side on top of them, all R0 so
+  that their pins face the solver and the lanes to the west. The column ends
+  135.6 um from the far edge, which leaves the pin edge free.
+- The lanes, accumulators and group multiplexers are placed by the timing-
+  driven placer above the bank row; capture and the port registers follow
+  the pins to the north edge.
+
+Pins
+~~~~
+
+Every signal pin sits on the north edge on M5, in the order ``bin_``,
+``rst_n`` and scan, ``clk``, ``cfg_``, ``ctl_``, ``rpt_`` from west to east.
+The bin streams arrive along the band from the west, the sequencer and
+collector sit at the band's east end, and the clock arrives in the middle.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 rails follow the rows, M5 straps (0.12 um, 5.4 um pitch) and M6
+straps (0.288 um, 5.4 um pitch) as in the kit's own grid, and M7 straps
+(0.544 um, 10.8 um pitch) that are the slice's supply pins. The SRAMs' M4
+supply bars are reached from the M5 straps over them. The IR-drop limit is
+shared out as 0.5% in the slice and 2.0% in the top.
+
+Top
+---
+
+Outline
+~~~~~~~
+
+The top is three slice columns with plain channels of 10 um between them,
+and a die 1.5 times as wide as high::
+
+   die width  = 3 * slice width + 2 * 10 + 2 * 1.08
+   die height = die width / 1.5, rounded up to two rows
+   band       = die height - 2 * slice height - 2 * 1.08
+
+The lower row (slices 0 to 2) stands at R0 with pins to the north, the upper
+row (slices 3 to 5) at MX with pins to the south. Rows for standard cells
+exist in the band only, so the channels stay plain.
+
+Keep-out
+~~~~~~~~
+
+The process and thermal monitor's 25 um square is centred at 40% of the die
+width and 55% of its height. It falls in the band, just below the upper
+middle slice, whose lanes are the hottest logic. The band's rows are cut at
+it, and routing obstructions cover it on M1 to M6. The bin streams of slices
+1, 2, 4 and 5 pass beside it within the band, or over it on M7.
+
+Pins
+~~~~
+
+The bin streams, ``clk`` and ``rst_n`` enter on the west edge within the
+band's height. Results, APB, ``pclk``, ``presetn`` and scan leave on the east
+edge, also within the band.
+
+Power grid
+~~~~~~~~~~
+
+The band's cells get rails and straps up to M7 as in the slice. M8 (1.6 um,
+10 um pitch) and M9 (1.6 um, 10 um pitch) straps cover the whole die; M8
+reaches the slices' M7 supply pins.
+
+Clocking
+--------
+
+``clk`` is 904.22 ps in mode ``func`` and 10 ns in mode ``shift``; ``pclk`` is
+10 ns in both and asynchronous to ``clk``. The only crossing is the APB
+bridge, whose request and acknowledge pass through two-flop synchronizers
+while the request fields are held.
+
+Each slice registers every port within a few micrometres of its pin, so each
+path between the levels runs from a register in one level to a register in
+the other, through the band. The period is split between the band wire and
+the slice as doc/constraints.rst derives.
+
+At the top, ``clk`` is to run from its pin to a root at the band's centre,
+with balanced branches to each slice's clock pin and to every group of top
+registers, at one latency that matches the slices' insertion delay. This
+keeps the port registers of the west bin streams and of the east result and
+APB ports within sign-off's 5% of the period of their mean arrival. The
+clock-tree stage has not been run yet; the placement figures in runs/ are
+taken with ideal clocks.

@@ -1,0 +1,83 @@
+# LAYOUT
+# Each stage reads the previous stage's database and writes its own, with a
+# DEF beside it for the open tools and the sign-off command.
+LAYOUT_THREADS ?= 8
+KIT_LEFS = $(shell cat build/kit/lef.list)
+KIT_SLOW_LIBS = $(shell cat build/kit/lib_ss.list)
+COMMON_FLOW := flow/common.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+
+SLICE_LAYOUT_ENV = LEF_FILES="$(TECH_LEF) $(KIT_LEFS) $(SRAM_LEFS)" \
+	LIB_FILES="$(KIT_SLOW_LIBS) $(SRAM_LIBS)" \
+	SDC_FILE=constraints/ula_slice.sdc OUT_DIR=build/ula_slice LAYOUT_THREADS=$(LAYOUT_THREADS)
+SLICE_UTILIZATION := 0.62
+SLICE_DENSITY := 0.72
+SLICE_SETTINGS := --text "utilization $(SLICE_UTILIZATION) density $(SLICE_DENSITY)"
+
+TOP_LAYOUT_ENV = LEF_FILES="$(TECH_LEF) $(KIT_LEFS) build/ula_slice/ula_slice.lef" \
+	LIB_FILES="$(KIT_SLOW_LIBS) build/ula_slice/ula_slice_slow.lib" \
+	SDC_FILE=constraints/katla_ula.sdc OUT_DIR=build/katla_ula LAYOUT_THREADS=$(LAYOUT_THREADS)
+SLICE_CHANNEL := 10
+TOP_DENSITY := 0.60
+TOP_SETTINGS := --text "channel $(SLICE_CHANNEL) density $(TOP_DENSITY)"
+
+.PHONY: layout-slice layout-top views-slice check-floorplan early
+
+layout-slice: build/ula_slice/3_place.odb
+views-slice: build/ula_slice/ula_slice.lef
+layout-top: build/katla_ula/3_place.odb
+
+# SLICE
+build/ula_slice/2_floorplan.odb: build/ula_slice/floorplan.sha
+	$(SLICE_LAYOUT_ENV) NETLIST=build/ula_slice/synth.v CORE_UTILIZATION=$(SLICE_UTILIZATION) \
+		$(call layout_step,flow/slice/floorplan.tcl,build/ula_slice/2_floorplan.log)
+
+build/ula_slice/floorplan.sha: build/ula_slice/synth.v FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(SLICE_SETTINGS) build/ula_slice/synth.v constraints/ula_slice.sdc \
+		$(COMMON_FLOW) flow/slice/floorplan.tcl flow/slice/pdn.tcl flow/slice/pins.tcl
+
+build/ula_slice/3_place.odb: build/ula_slice/place.sha
+	$(SLICE_LAYOUT_ENV) PLACE_DENSITY=$(SLICE_DENSITY) \
+		$(call layout_step,flow/slice/place.tcl,build/ula_slice/3_place.log)
+
+build/ula_slice/place.sha: build/ula_slice/2_floorplan.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(SLICE_SETTINGS) build/ula_slice/2_floorplan.odb flow/slice/place.tcl
+
+# The top is built on the placed slice's abstract and slow timing view.
+build/ula_slice/ula_slice.lef: build/ula_slice/views.sha
+	$(SLICE_LAYOUT_ENV) ABSTRACT_DB=build/ula_slice/3_place.odb VIEW_CORNER=slow \
+		$(call layout_step,flow/slice/abstract.tcl,build/ula_slice/views.log)
+
+build/ula_slice/views.sha: build/ula_slice/3_place.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ build/ula_slice/3_place.odb flow/slice/abstract.tcl constraints/ula_slice.sdc
+
+# TOP
+build/katla_ula/2_floorplan.odb: build/katla_ula/floorplan.sha
+	$(TOP_LAYOUT_ENV) NETLIST=build/katla_ula/synth.v SLICE_CHANNEL=$(SLICE_CHANNEL) \
+		$(call layout_step,flow/top/floorplan.tcl,build/katla_ula/2_floorplan.log)
+
+build/katla_ula/floorplan.sha: build/katla_ula/synth.v build/ula_slice/ula_slice.lef FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(TOP_SETTINGS) build/katla_ula/synth.v constraints/katla_ula.sdc \
+		build/ula_slice/ula_slice.lef build/ula_slice/ula_slice_slow.lib \
+		$(COMMON_FLOW) flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/pins.tcl
+
+build/katla_ula/3_place.odb: build/katla_ula/place.sha
+	$(TOP_LAYOUT_ENV) PLACE_DENSITY=$(TOP_DENSITY) \
+		$(call layout_step,flow/top/place.tcl,build/katla_ula/3_place.log)
+
+build/katla_ula/place.sha: build/katla_ula/2_floorplan.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(TOP_SETTINGS) build/katla_ula/2_floorplan.odb flow/top/place.tcl
+
+# CHECKS
+check-floorplan: build/ula_slice/3_place.odb build/katla_ula/3_place.odb
+	LEVEL=ula_slice STAGE=floorplan DEF_FILE=build/ula_slice/2_floorplan.def LEF_FILES="$(TECH_LEF) $(KIT_LEFS) $(SRAM_LEFS)" \
+		openroad -exit scripts/check_floorplan.tcl
+	LEVEL=ula_slice STAGE=placed DEF_FILE=build/ula_slice/3_place.def LEF_FILES="$(TECH_LEF) $(KIT_LEFS) $(SRAM_LEFS)" \
+		openroad -exit scripts/check_floorplan.tcl
+	LEVEL=katla_ula STAGE=floorplan DEF_FILE=build/katla_ula/2_floorplan.def LEF_FILES="$(TECH_LEF) $(KIT_LEFS) build/ula_slice/ula_slice.lef" \
+		openroad -exit scripts/check_floorplan.tcl
+	LEVEL=katla_ula STAGE=placed DEF_FILE=build/katla_ula/3_place.def LEF_FILES="$(TECH_LEF) $(KIT_LEFS) build/ula_slice/ula_slice.lef" \
+		openroad -exit scripts/check_floorplan.tcl
+
+early: build/ula_slice/3_place.odb build/katla_ula/3_place.odb
+	signoff run signoff/ula_slice.toml --early build/ula_slice/3_place.def
+	signoff run signoff/katla_ula.toml --early build/katla_ula/3_place.def
