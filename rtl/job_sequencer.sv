@@ -1,0 +1,153 @@
+// Job sequencer: runs bridge requests against the slices' configuration and control ports.
+module job_sequencer (
+    input  logic             clk,
+    input  logic             rst_n,
+
+    // Bridge
+    input  logic             request,
+    input  logic             request_write,
+    input  logic             request_window,
+    input  logic [2:0]       request_slice,
+    input  logic             request_space,
+    input  logic [7:0]       request_index,
+    input  logic [63:0]      request_wdata,
+    output logic             done,
+    output logic             error,
+    output logic [63:0]      rdata,
+
+    // Slice windows
+    output logic [5:0]       cfg_valid,
+    output logic             cfg_write,
+    output logic             cfg_space,
+    output logic [7:0]       cfg_addr,
+    output logic [63:0]      cfg_wdata,
+    input  logic [5:0]       cfg_done,
+    input  logic [5:0]       cfg_error,
+    input  logic [5:0][63:0] cfg_rdata,
+
+    // Slice control and status
+    output logic [5:0]       ctl_arm,
+    output logic [15:0]      ctl_job_slot,
+    input  logic [5:0]       ctl_capturing,
+    input  logic [5:0]       ctl_held,
+    input  logic [5:0]       ctl_analyzing,
+    input  logic [5:0]       ctl_pending,
+    input  logic [5:0]       ctl_armed,
+    input  logic [5:0][15:0] ctl_held_slot,
+    input  logic [5:0][15:0] ctl_last_slot,
+    input  logic [5:0][15:0] ctl_job_slot_out,
+    input  logic [5:0][15:0] ctl_drops,
+    input  logic [5:0][15:0] ctl_releases,
+    input  logic [5:0][15:0] ctl_tag_errors,
+    input  logic [5:0][15:0] ctl_missed
+);
+
+    typedef enum logic [1:0] {
+        IDLE,
+        WINDOW,
+        GATHER,
+        REPLY
+    } state_t;
+
+    state_t state;
+
+    // The bridge holds the request fields until the next request, so they
+    // drive the slices' ports directly.
+    assign cfg_write = request_write;
+    assign cfg_space = request_space;
+    assign cfg_addr = request_index;
+    assign cfg_wdata = request_wdata;
+    assign ctl_job_slot = request_wdata[15:0];
+
+    // STATUS OF THE ADDRESSED SLICE
+    logic [4:0]  flags;
+    logic [15:0] held_slot;
+    logic [15:0] last_slot;
+    logic [15:0] job_slot;
+    logic [15:0] drops;
+    logic [15:0] releases;
+    logic [15:0] tag_errors;
+    logic [15:0] missed;
+
+    always_ff @(posedge clk) begin
+        if (state == GATHER) begin
+            flags[0] <= ctl_capturing[request_slice];
+            flags[1] <= ctl_held[request_slice];
+            flags[2] <= ctl_analyzing[request_slice];
+            flags[3] <= ctl_pending[request_slice];
+            flags[4] <= ctl_armed[request_slice];
+            held_slot <= ctl_held_slot[request_slice];
+            last_slot <= ctl_last_slot[request_slice];
+            job_slot <= ctl_job_slot_out[request_slice];
+            drops <= ctl_drops[request_slice];
+            releases <= ctl_releases[request_slice];
+            tag_errors <= ctl_tag_errors[request_slice];
+            missed <= ctl_missed[request_slice];
+        end
+    end
+
+    logic [31:0] register_word;
+
+    always_comb begin
+        case (request_index[2:0])
+            3'd0: register_word = {held_slot, 11'd0, flags};
+            3'd1: register_word = {job_slot, last_slot};
+            3'd2: register_word = {releases, drops};
+            3'd3: register_word = {missed, tag_errors};
+            default: register_word = {15'd0, flags[4], job_slot};
+        endcase
+    end
+
+    // SEQUENCE
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            state <= IDLE;
+            done <= 1'b0;
+            error <= 1'b0;
+            rdata <= 64'd0;
+            cfg_valid <= 6'd0;
+            ctl_arm <= 6'd0;
+        end else begin
+            done <= 1'b0;
+            cfg_valid <= 6'd0;
+            ctl_arm <= 6'd0;
+
+            case (state)
+                IDLE: begin
+                    if (request && request_window) begin
+                        cfg_valid[request_slice] <= 1'b1;
+                        state <= WINDOW;
+                    end else if (request && request_write) begin
+                        ctl_arm[request_slice] <= 1'b1;
+                        done <= 1'b1;
+                        error <= 1'b0;
+                        rdata <= 64'd0;
+                    end else if (request) begin
+                        state <= GATHER;
+                    end
+                end
+
+                WINDOW: begin
+                    if (cfg_done[request_slice]) begin
+                        done <= 1'b1;
+                        error <= cfg_error[request_slice];
+                        rdata <= cfg_rdata[request_slice];
+                        state <= IDLE;
+                    end
+                end
+
+                GATHER: begin
+                    state <= REPLY;
+                end
+
+                default: begin
+                    done <= 1'b1;
+                    error <= 1'b0;
+                    rdata <= {32'd0, register_word};
+                    state <= IDLE;
+                end
+            endcase
+        end
+    end
+
+endmodule

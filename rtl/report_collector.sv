@@ -1,0 +1,243 @@
+// Report collector: round-robin over the slices' reports, adding the slice number and rms EVM.
+module report_collector (
+    input  logic             clk,
+    input  logic             rst_n,
+
+    // Slice reports
+    input  logic [5:0]       rpt_valid,
+    output logic [5:0]       rpt_ready,
+    input  logic [5:0][63:0] rpt_data,
+    input  logic [5:0]       rpt_last,
+
+    // Results
+    output logic             res_tvalid,
+    input  logic             res_tready,
+    output logic [63:0]      res_tdata,
+    output logic             res_tlast
+);
+
+    typedef enum logic [2:0] {
+        IDLE,
+        HEADER,
+        HEADER_OUT,
+        USER,
+        EVM,
+        BEAT_A_OUT,
+        BEAT_B_OUT
+    } state_t;
+
+    state_t      state;
+    logic [2:0]  current;
+    logic [2:0]  previous;
+    logic [2:0]  wanted;
+    logic [1:0]  count;
+    logic        push;
+    logic [63:0] push_data;
+    logic        push_last;
+    logic        space;
+
+    // ROUND ROBIN
+    // Later offsets are overwritten by nearer ones, so the first waiting
+    // slice after the previous one wins.
+    logic [2:0] pick;
+    logic [3:0] candidate;
+
+    always_comb begin
+        pick = 3'd0;
+        candidate = 4'd0;
+        for (int offset = 6; offset >= 1; offset--) begin
+            candidate = {1'b0, previous} + 4'(offset);
+            if (candidate >= 4'd6) begin
+                candidate = candidate - 4'd6;
+            end
+            if (rpt_valid[candidate[2:0]]) begin
+                pick = candidate[2:0];
+            end
+        end
+    end
+
+    // INPUT STAGE
+    // rpt_ready is one-hot on the served slice and falls with the last beat
+    // of the group (header, or the four beats of a user).
+    logic        taken;
+    logic        beat_valid;
+    logic [63:0] beat_data;
+    logic        beat_last;
+
+    assign taken = |(rpt_valid & rpt_ready);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            beat_valid <= 1'b0;
+        end else begin
+            beat_valid <= taken;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (taken) begin
+            beat_data <= rpt_data[current];
+            beat_last <= rpt_last[current];
+        end
+    end
+
+    // USER BEATS
+    logic [63:0] beat_a;
+    logic [63:16] beat_b;
+    logic [47:0] error_power;
+    logic        evm_start;
+    logic        evm_done;
+    logic [15:0] evm;
+    logic        zero_reference;
+
+    always_ff @(posedge clk) begin
+        if (state == USER && beat_valid && count == 2'd0) begin
+            beat_a <= beat_data;
+        end
+        if (state == USER && beat_valid && count == 2'd1) begin
+            beat_b <= beat_data[63:16];
+        end
+        if (state == USER && beat_valid && count == 2'd2) begin
+            error_power <= beat_data[47:0];
+        end
+    end
+
+    // The reference beat stays in the input stage while the unit runs.
+    assign evm_start = state == USER && beat_valid && count == 2'd3;
+
+    evm_divsqrt u_evm (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .start           (evm_start),
+        .error_power     (error_power),
+        .reference_power (beat_data[47:0]),
+        .done            (evm_done),
+        .evm             (evm),
+        .zero_reference  (zero_reference)
+    );
+
+    // PACKET SEQUENCE
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            state <= IDLE;
+            current <= 3'd0;
+            previous <= 3'd5;
+            count <= 2'd0;
+            wanted <= 3'd0;
+            rpt_ready <= 6'd0;
+        end else begin
+            if (taken) begin
+                wanted <= wanted - 3'd1;
+            end
+            if (taken && wanted == 3'd1) begin
+                rpt_ready <= 6'd0;
+            end
+            if (state == USER && beat_valid) begin
+                count <= count + 2'd1;
+            end
+
+            case (state)
+                IDLE: begin
+                    if (|rpt_valid) begin
+                        current <= pick;
+                        wanted <= 3'd1;
+                        rpt_ready <= 6'd1 << pick;
+                        state <= HEADER;
+                    end
+                end
+
+                HEADER: begin
+                    if (beat_valid) begin
+                        state <= HEADER_OUT;
+                    end
+                end
+
+                HEADER_OUT: begin
+                    if (space && beat_last) begin
+                        previous <= current;
+                        state <= IDLE;
+                    end else if (space) begin
+                        wanted <= 3'd4;
+                        rpt_ready <= 6'd1 << current;
+                        state <= USER;
+                    end
+                end
+
+                USER: begin
+                    if (evm_start) begin
+                        state <= EVM;
+                    end
+                end
+
+                EVM: begin
+                    if (evm_done) begin
+                        state <= BEAT_A_OUT;
+                    end
+                end
+
+                BEAT_A_OUT: begin
+                    if (space) begin
+                        state <= BEAT_B_OUT;
+                    end
+                end
+
+                default: begin
+                    if (space && beat_last) begin
+                        previous <= current;
+                        state <= IDLE;
+                    end else if (space) begin
+                        wanted <= 3'd4;
+                        rpt_ready <= 6'd1 << current;
+                        state <= USER;
+                    end
+                end
+            endcase
+        end
+    end
+
+    always_comb begin
+        case (state)
+            HEADER_OUT: push_data = {beat_data[63:56], current, beat_data[52:0]};
+            BEAT_A_OUT: push_data = beat_a | {12'd0, zero_reference, 51'd0};
+            default: push_data = {beat_b[63:16], evm};
+        endcase
+    end
+
+    assign push = space && (state == HEADER_OUT || state == BEAT_A_OUT || state == BEAT_B_OUT);
+    assign push_last = state != BEAT_A_OUT && beat_last;
+
+    // OUTPUT STAGE
+    // res_tready only steers the output registers, through the same
+    // two-entry scheme as the west skid buffers.
+    logic        skid_valid;
+    logic [63:0] skid_data;
+    logic        skid_last;
+    logic        advance;
+
+    assign space = !skid_valid;
+    assign advance = !res_tvalid || res_tready;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            res_tvalid <= 1'b0;
+            skid_valid <= 1'b0;
+        end else if (advance) begin
+            res_tvalid <= skid_valid || push;
+            skid_valid <= 1'b0;
+        end else if (push) begin
+            skid_valid <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (advance) begin
+            res_tdata <= skid_valid ? skid_data : push_data;
+            res_tlast <= skid_valid ? skid_last : push_last;
+        end
+        if (!skid_valid) begin
+            skid_data <= push_data;
+            skid_last <= push_last;
+        end
+    end
+
+endmodule

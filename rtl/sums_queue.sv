@@ -1,0 +1,333 @@
+// Flush queue and read-add-write engine for one sums memory.
+module sums_queue #(
+  parameter int LANES = 2,
+  parameter bit IMAGE = 1'b0,
+  parameter int WIDTH = IMAGE ? 158 : 204
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        pass_start,
+  input  logic                        evm_pass,
+  input  logic [LANES-1:0]            fl_valid,
+  input  logic [LANES-1:0][5:0]       fl_user,
+  input  logic [LANES-1:0][WIDTH-1:0] fl_data,
+  output logic                        mem_ce,
+  output logic                        mem_we,
+  output logic [5:0]                  mem_addr,
+  output logic [WIDTH-1:0]            mem_wdata,
+  input  logic [WIDTH-1:0]            mem_rdata,
+  output logic [63:0]                 touched,
+  output logic                        busy
+);
+
+  localparam int DEPTH = 4;
+  localparam int SEGMENTS = 11;
+
+  // Segment bounds are the union of the field bounds of every layout. A link bit lets the carry pass into
+  // the segment, because the field below continues there.
+  localparam int SEGMENT_LOW [SEGMENTS+1] = '{0, 14, 37, 54, 62, 84, 105, 110, 134, 158, 172, 204};
+  localparam logic [SEGMENTS-1:0] LINK_FIT = 11'b01010010000;
+  localparam logic [SEGMENTS-1:0] LINK_EVM = 11'b00001101100;
+  localparam logic [SEGMENTS-1:0] LINK_IMAGE = 11'b00101101100;
+
+  typedef enum logic [1:0] {
+    ENGINE_IDLE,
+    ENGINE_READ,
+    ENGINE_ADD,
+    ENGINE_WRITE
+  } engine_state_t;
+
+  // QUEUE STATE
+  logic [LANES-1:0]             landing_valid;
+  logic [LANES-1:0][5:0]        landing_user;
+  logic [LANES-1:0][WIDTH-1:0]  landing_data;
+  logic [LANES-1:0][DEPTH-1:0]  landing_match;   // landing user equals entry user
+
+  logic [DEPTH-1:0]             entry_valid;
+  logic [DEPTH-1:0][5:0]        entry_user;
+  logic [DEPTH-1:0][WIDTH-1:0]  entry_data;
+  logic [DEPTH-1:0]             entry_first;     // first flush of the user in this pass
+
+  engine_state_t                state;
+  logic [1:0]                   active;
+
+  // FIELD ADDER
+  localparam int USED = IMAGE ? 9 : SEGMENTS;
+
+  logic [USED-1:0]     link;
+  logic [USED-1:0]     carry;        // carry out of the segment below
+  logic [WIDTH-1:0]    add_a;
+  logic [WIDTH-1:0]    add_b;
+  logic [WIDTH-1:0]    add_sum;
+
+  assign link = IMAGE ? LINK_IMAGE[USED-1:0] : (evm_pass ? LINK_EVM[USED-1:0] : LINK_FIT[USED-1:0]);
+  assign carry[0] = 1'b0;
+
+  for (genvar segment = 0; segment < USED; segment++) begin : g_segment
+    localparam int LOW = SEGMENT_LOW[segment];
+    localparam int HIGH = ((SEGMENT_LOW[segment+1] < WIDTH) ? SEGMENT_LOW[segment+1] : WIDTH) - 1;
+    localparam int SIZE = HIGH - LOW + 1;
+
+    logic carry_in;
+
+    assign carry_in = link[segment] && carry[segment];
+
+    if (segment < USED - 1) begin : g_inner
+      logic [SIZE:0] total;
+
+      assign total = {1'b0, add_a[HIGH:LOW]} + {1'b0, add_b[HIGH:LOW]} + {{SIZE{1'b0}}, carry_in};
+      assign add_sum[HIGH:LOW] = total[SIZE-1:0];
+      assign carry[segment+1] = total[SIZE];
+    end
+    else begin : g_top
+      assign add_sum[HIGH:LOW] = add_a[HIGH:LOW] + add_b[HIGH:LOW] + {{(SIZE-1){1'b0}}, carry_in};
+    end
+  end
+
+  // ENGINE PICK
+  logic [DEPTH-1:0] candidates;
+  logic             pick_found;
+  logic [1:0]       pick;
+  logic             pick_touched;
+
+  always_comb begin
+    candidates = entry_valid;
+    if (state == ENGINE_WRITE) begin
+      candidates[active] = 1'b0;
+    end
+  end
+
+  always_comb begin
+    pick_found = 1'b0;
+    pick = 2'd0;
+    for (int entry = DEPTH - 1; entry >= 0; entry--) begin
+      if (candidates[entry]) begin
+        pick_found = 1'b1;
+        pick = 2'(entry);
+      end
+    end
+  end
+
+  assign pick_touched = !entry_first[pick];
+
+  // ENGINE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= ENGINE_IDLE;
+      active <= 2'd0;
+    end
+    else begin
+      case (state)
+        ENGINE_READ: begin
+          state <= ENGINE_ADD;
+        end
+        ENGINE_ADD: begin
+          state <= ENGINE_WRITE;
+        end
+        default: begin
+          if (pick_found) begin
+            state <= pick_touched ? ENGINE_READ : ENGINE_WRITE;
+            active <= pick;
+          end
+          else begin
+            state <= ENGINE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign mem_ce = (state == ENGINE_READ) || (state == ENGINE_WRITE);
+  assign mem_we = state == ENGINE_WRITE;
+  assign mem_addr = entry_user[active];
+  assign mem_wdata = entry_data[active];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      touched <= 64'd0;
+    end
+    else if (pass_start) begin
+      touched <= 64'd0;
+    end
+    else if (state == ENGINE_WRITE) begin
+      touched[entry_user[active]] <= 1'b1;
+    end
+  end
+
+  // INSERT
+  // The adder belongs to the engine in its add cycle, so no flush enters the queue then.
+  logic [DEPTH-1:0] mergeable;
+  logic             take_found;
+  logic [1:0]       take_lane;
+  logic [DEPTH-1:0] merge_hits;
+  logic             merge;
+  logic [1:0]       merge_entry;
+  logic             allocate_found;
+  logic [1:0]       allocate_entry;
+  logic             allocate;
+  logic             insert_allowed;
+
+  always_comb begin
+    mergeable = entry_valid;
+    if ((state == ENGINE_ADD) || (state == ENGINE_WRITE)) begin
+      mergeable[active] = 1'b0;
+    end
+  end
+
+  always_comb begin
+    take_found = 1'b0;
+    take_lane = 2'd0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (landing_valid[lane]) begin
+        take_found = 1'b1;
+        take_lane = 2'(lane);
+      end
+    end
+  end
+
+  assign merge_hits = landing_match[take_lane] & mergeable;
+
+  always_comb begin
+    merge_entry = 2'd0;
+    for (int entry = DEPTH - 1; entry >= 0; entry--) begin
+      if (merge_hits[entry]) begin
+        merge_entry = 2'(entry);
+      end
+    end
+  end
+
+  always_comb begin
+    allocate_found = 1'b0;
+    allocate_entry = 2'd0;
+    for (int entry = DEPTH - 1; entry >= 0; entry--) begin
+      if (!entry_valid[entry]) begin
+        allocate_found = 1'b1;
+        allocate_entry = 2'(entry);
+      end
+    end
+  end
+
+  assign insert_allowed = take_found && (state != ENGINE_ADD);
+  assign merge = insert_allowed && (|merge_hits);
+  assign allocate = insert_allowed && !(|merge_hits) && allocate_found;
+
+  always_comb begin
+    if (state == ENGINE_ADD) begin
+      add_a = entry_data[active];
+      add_b = mem_rdata;
+    end
+    else begin
+      add_a = entry_data[merge_entry];
+      add_b = landing_data[take_lane];
+    end
+  end
+
+  // ENTRIES
+  // A second entry of one user can only be allocated in the write cycle of the first, when the touched bit
+  // is not set yet, so that write counts as well.
+  logic allocate_first;
+
+  assign allocate_first = !touched[landing_user[take_lane]]
+                       && !((state == ENGINE_WRITE) && (entry_user[active] == landing_user[take_lane]));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      entry_user <= '0;
+      entry_first <= '0;
+    end
+    else begin
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        if (allocate && (allocate_entry == 2'(entry))) begin
+          entry_valid[entry] <= 1'b1;
+          entry_user[entry] <= landing_user[take_lane];
+          entry_first[entry] <= allocate_first;
+        end
+        else if ((state == ENGINE_WRITE) && (active == 2'(entry))) begin
+          entry_valid[entry] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if ((state == ENGINE_ADD) && (active == 2'(entry))) begin
+        entry_data[entry] <= add_sum;
+      end
+      else if (merge && (merge_entry == 2'(entry))) begin
+        entry_data[entry] <= add_sum;
+      end
+      else if (allocate && (allocate_entry == 2'(entry))) begin
+        entry_data[entry] <= landing_data[take_lane];
+      end
+    end
+  end
+
+  // LANDING REGISTERS
+  // A lane flushes a set at most once in 12 cycles, and a landing register waits at most a few cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      landing_valid <= '0;
+      landing_user <= '0;
+    end
+    else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (fl_valid[lane]) begin
+          landing_valid[lane] <= 1'b1;
+          landing_user[lane] <= fl_user[lane];
+        end
+        else if ((merge || allocate) && (take_lane == 2'(lane))) begin
+          landing_valid[lane] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (fl_valid[lane]) begin
+        landing_data[lane] <= fl_data[lane];
+      end
+    end
+  end
+
+  // USER MATCHES
+  // Matches are formed on the next cycle's users, so they are ready for the merge decision.
+  logic [DEPTH-1:0]      entry_valid_next;
+  logic [DEPTH-1:0][5:0] entry_user_next;
+  logic [LANES-1:0][5:0] landing_user_next;
+
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      entry_valid_next[entry] = entry_valid[entry];
+      entry_user_next[entry] = entry_user[entry];
+      if (allocate && (allocate_entry == 2'(entry))) begin
+        entry_valid_next[entry] = 1'b1;
+        entry_user_next[entry] = landing_user[take_lane];
+      end
+      else if ((state == ENGINE_WRITE) && (active == 2'(entry))) begin
+        entry_valid_next[entry] = 1'b0;
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      landing_user_next[lane] = fl_valid[lane] ? fl_user[lane] : landing_user[lane];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      landing_match <= '0;
+    end
+    else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int entry = 0; entry < DEPTH; entry++) begin
+          landing_match[lane][entry] <= entry_valid_next[entry] && (entry_user_next[entry] == landing_user_next[lane]);
+        end
+      end
+    end
+  end
+
+  assign busy = (|fl_valid) || (|landing_valid) || (|entry_valid) || (state != ENGINE_IDLE);
+
+endmodule
