@@ -59,7 +59,38 @@ module job_sequencer (
     assign cfg_wdata = request_wdata;
     assign ctl_job_slot = request_wdata[15:0];
 
-    // STATUS OF THE ADDRESSED SLICE
+    // ADDRESSED SLICE
+    // Answers and status are picked by a one-hot register rather than by the
+    // slice number, to keep the select off the wide multiplexers.
+    logic [5:0]   target;
+    logic [63:0]  window_answer;
+    logic [116:0] status_answer;
+    logic [116:0] status;
+
+    always_ff @(posedge clk) begin
+        if (state == IDLE) begin
+            target <= 6'd1 << request_slice;
+        end
+    end
+
+    always_comb begin
+        window_answer = 64'd0;
+        status_answer = 117'd0;
+        for (int slice = 0; slice < 6; slice++) begin
+            window_answer = window_answer | (cfg_rdata[slice] & {64{target[slice]}});
+            status_answer = status_answer | ({ctl_armed[slice], ctl_pending[slice], ctl_analyzing[slice], ctl_held[slice],
+                                              ctl_capturing[slice], ctl_held_slot[slice], ctl_last_slot[slice],
+                                              ctl_job_slot_out[slice], ctl_drops[slice], ctl_releases[slice],
+                                              ctl_tag_errors[slice], ctl_missed[slice]} & {117{target[slice]}});
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (state == GATHER) begin
+            status <= status_answer;
+        end
+    end
+
     logic [4:0]  flags;
     logic [15:0] held_slot;
     logic [15:0] last_slot;
@@ -69,22 +100,7 @@ module job_sequencer (
     logic [15:0] tag_errors;
     logic [15:0] missed;
 
-    always_ff @(posedge clk) begin
-        if (state == GATHER) begin
-            flags[0] <= ctl_capturing[request_slice];
-            flags[1] <= ctl_held[request_slice];
-            flags[2] <= ctl_analyzing[request_slice];
-            flags[3] <= ctl_pending[request_slice];
-            flags[4] <= ctl_armed[request_slice];
-            held_slot <= ctl_held_slot[request_slice];
-            last_slot <= ctl_last_slot[request_slice];
-            job_slot <= ctl_job_slot_out[request_slice];
-            drops <= ctl_drops[request_slice];
-            releases <= ctl_releases[request_slice];
-            tag_errors <= ctl_tag_errors[request_slice];
-            missed <= ctl_missed[request_slice];
-        end
-    end
+    assign {flags, held_slot, last_slot, job_slot, drops, releases, tag_errors, missed} = status;
 
     logic [31:0] register_word;
 
@@ -115,10 +131,10 @@ module job_sequencer (
             case (state)
                 IDLE: begin
                     if (request && request_window) begin
-                        cfg_valid[request_slice] <= 1'b1;
+                        cfg_valid <= 6'd1 << request_slice;
                         state <= WINDOW;
                     end else if (request && request_write) begin
-                        ctl_arm[request_slice] <= 1'b1;
+                        ctl_arm <= 6'd1 << request_slice;
                         done <= 1'b1;
                         error <= 1'b0;
                         rdata <= 64'd0;
@@ -128,10 +144,12 @@ module job_sequencer (
                 end
 
                 WINDOW: begin
-                    if (cfg_done[request_slice]) begin
+                    // Only the addressed slice answers, so the answer is
+                    // loaded every cycle and kept from the cycle of cfg_done.
+                    error <= |(cfg_error & target);
+                    rdata <= window_answer;
+                    if (|(cfg_done & target)) begin
                         done <= 1'b1;
-                        error <= cfg_error[request_slice];
-                        rdata <= cfg_rdata[request_slice];
                         state <= IDLE;
                     end
                 end

@@ -28,7 +28,6 @@ module report_collector (
 
     state_t      state;
     logic [2:0]  current;
-    logic [2:0]  previous;
     logic [2:0]  wanted;
     logic [1:0]  count;
     logic        push;
@@ -37,24 +36,23 @@ module report_collector (
     logic        space;
 
     // ROUND ROBIN
-    // Later offsets are overwritten by nearer ones, so the first waiting
-    // slice after the previous one wins.
+    // later marks the slices after the one served last, so the first
+    // waiting slice among them wins, and otherwise the first waiting one.
+    logic [5:0] later;
+    logic [5:0] waiting_later;
     logic [2:0] pick;
-    logic [3:0] candidate;
 
-    always_comb begin
-        pick = 3'd0;
-        candidate = 4'd0;
-        for (int offset = 6; offset >= 1; offset--) begin
-            candidate = {1'b0, previous} + 4'(offset);
-            if (candidate >= 4'd6) begin
-                candidate = candidate - 4'd6;
-            end
-            if (rpt_valid[candidate[2:0]]) begin
-                pick = candidate[2:0];
+    function automatic logic [2:0] first_set(input logic [5:0] bits);
+        first_set = 3'd0;
+        for (int index = 5; index >= 0; index--) begin
+            if (bits[index]) begin
+                first_set = 3'(index);
             end
         end
-    end
+    endfunction
+
+    assign waiting_later = rpt_valid & later;
+    assign pick = (|waiting_later) ? first_set(waiting_later) : first_set(rpt_valid);
 
     // INPUT STAGE
     // rpt_ready is one-hot on the served slice and falls with the last beat
@@ -74,10 +72,22 @@ module report_collector (
         end
     end
 
+    logic [63:0] offered_data;
+    logic        offered_last;
+
+    always_comb begin
+        offered_data = 64'd0;
+        offered_last = 1'b0;
+        for (int slice = 0; slice < 6; slice++) begin
+            offered_data = offered_data | (rpt_data[slice] & {64{rpt_ready[slice]}});
+            offered_last = offered_last | (rpt_last[slice] & rpt_ready[slice]);
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (taken) begin
-            beat_data <= rpt_data[current];
-            beat_last <= rpt_last[current];
+            beat_data <= offered_data;
+            beat_last <= offered_last;
         end
     end
 
@@ -121,7 +131,7 @@ module report_collector (
         if (!rst_n) begin
             state <= IDLE;
             current <= 3'd0;
-            previous <= 3'd5;
+            later <= 6'd0;
             count <= 2'd0;
             wanted <= 3'd0;
             rpt_ready <= 6'd0;
@@ -154,7 +164,7 @@ module report_collector (
 
                 HEADER_OUT: begin
                     if (space && beat_last) begin
-                        previous <= current;
+                        later <= 6'b111110 << current;
                         state <= IDLE;
                     end else if (space) begin
                         wanted <= 3'd4;
@@ -183,7 +193,7 @@ module report_collector (
 
                 default: begin
                     if (space && beat_last) begin
-                        previous <= current;
+                        later <= 6'b111110 << current;
                         state <= IDLE;
                     end else if (space) begin
                         wanted <= 3'd4;

@@ -21,14 +21,13 @@ module sums_queue #(
 );
 
   localparam int DEPTH = 4;
-  localparam int SEGMENTS = 11;
 
-  // Segment bounds are the union of the field bounds of every layout. A link bit lets the carry pass into
-  // the segment, because the field below continues there.
-  localparam int SEGMENT_LOW [SEGMENTS+1] = '{0, 14, 37, 54, 62, 84, 105, 110, 134, 158, 172, 204};
-  localparam logic [SEGMENTS-1:0] LINK_FIT = 11'b01010010000;
-  localparam logic [SEGMENTS-1:0] LINK_EVM = 11'b00001101100;
-  localparam logic [SEGMENTS-1:0] LINK_IMAGE = 11'b00101101100;
+  // Field bounds. The EVM own layout is the first three fields of the image layout.
+  localparam int FIT_FIELDS = 8;
+  localparam int FIT_LOW [FIT_FIELDS+1] = '{0, 14, 37, 54, 84, 105, 134, 172, 204};
+  localparam int WIDE_FIELDS = 4;
+  localparam int WIDE_LOW [WIDE_FIELDS+1] = '{0, 14, 62, 110, 158};
+  localparam int EVM_WIDTH = 110;
 
   typedef enum logic [1:0] {
     ENGINE_IDLE,
@@ -52,36 +51,38 @@ module sums_queue #(
   logic [1:0]                   active;
 
   // FIELD ADDER
-  localparam int USED = IMAGE ? 9 : SEGMENTS;
+  // Every field adds on its own, so no carry crosses into the next field.
+  logic [WIDTH-1:0] add_a;
+  logic [WIDTH-1:0] add_b;
+  logic [WIDTH-1:0] add_sum;
 
-  logic [USED-1:0]     link;
-  logic [USED-1:0]     carry;        // carry out of the segment below
-  logic [WIDTH-1:0]    add_a;
-  logic [WIDTH-1:0]    add_b;
-  logic [WIDTH-1:0]    add_sum;
+  if (IMAGE) begin : g_image_add
+    for (genvar field = 0; field < WIDE_FIELDS; field++) begin : g_field
+      localparam int LOW = WIDE_LOW[field];
+      localparam int HIGH = WIDE_LOW[field+1] - 1;
 
-  assign link = IMAGE ? LINK_IMAGE[USED-1:0] : (evm_pass ? LINK_EVM[USED-1:0] : LINK_FIT[USED-1:0]);
-  assign carry[0] = 1'b0;
-
-  for (genvar segment = 0; segment < USED; segment++) begin : g_segment
-    localparam int LOW = SEGMENT_LOW[segment];
-    localparam int HIGH = ((SEGMENT_LOW[segment+1] < WIDTH) ? SEGMENT_LOW[segment+1] : WIDTH) - 1;
-    localparam int SIZE = HIGH - LOW + 1;
-
-    logic carry_in;
-
-    assign carry_in = link[segment] && carry[segment];
-
-    if (segment < USED - 1) begin : g_inner
-      logic [SIZE:0] total;
-
-      assign total = {1'b0, add_a[HIGH:LOW]} + {1'b0, add_b[HIGH:LOW]} + {{SIZE{1'b0}}, carry_in};
-      assign add_sum[HIGH:LOW] = total[SIZE-1:0];
-      assign carry[segment+1] = total[SIZE];
+      assign add_sum[HIGH:LOW] = add_a[HIGH:LOW] + add_b[HIGH:LOW];
     end
-    else begin : g_top
-      assign add_sum[HIGH:LOW] = add_a[HIGH:LOW] + add_b[HIGH:LOW] + {{(SIZE-1){1'b0}}, carry_in};
+  end
+  else begin : g_own_add
+    logic [WIDTH-1:0]     fit_sum;
+    logic [EVM_WIDTH-1:0] evm_sum;
+
+    for (genvar field = 0; field < FIT_FIELDS; field++) begin : g_fit
+      localparam int LOW = FIT_LOW[field];
+      localparam int HIGH = FIT_LOW[field+1] - 1;
+
+      assign fit_sum[HIGH:LOW] = add_a[HIGH:LOW] + add_b[HIGH:LOW];
     end
+
+    for (genvar field = 0; field < WIDE_FIELDS - 1; field++) begin : g_evm
+      localparam int LOW = WIDE_LOW[field];
+      localparam int HIGH = WIDE_LOW[field+1] - 1;
+
+      assign evm_sum[HIGH:LOW] = add_a[HIGH:LOW] + add_b[HIGH:LOW];
+    end
+
+    assign add_sum = evm_pass ? {{(WIDTH-EVM_WIDTH){1'b0}}, evm_sum} : fit_sum;
   end
 
   // ENGINE PICK
