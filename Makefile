@@ -7,11 +7,16 @@ SYNTH_EFFORT := high
 include tools/tools.mk
 -include flow/layout.mk
 
-.PHONY: kit synth-slice synth-top check-kit check-kit-selftest bench test FORCE
+.PHONY: kit synth-slice synth-top check-kit check-kit-selftest model-test bench test FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := test
 
-test: kit check-kit-selftest bench
+# The test command: the model, the checks' own self-tests, the benches, the
+# flow at full size as far as it goes, and the checks of its results.
+test: model-test kit check-kit-selftest bench layout-top check-kit check-floorplan-selftest check-floorplan early
+
+model-test:
+	$(PYTHON) -m pytest -q model/test_model.py
 
 # CELL LIST
 KIT_SOURCES := $(foreach family,AO INVBUF OA SEQ SIMPLE,$(foreach threshold,LVT RVT SLVT, \
@@ -27,7 +32,8 @@ build/kit/inputs.sha: FORCE
 	@$(PYTHON) scripts/stamp.py $@ kit/approved_cells.py $(KIT_SOURCES)
 
 check-kit: build/ula_slice/synth.v build/katla_ula/synth.v
-	$(PYTHON) kit/check_cells.py --approved build/kit/approved_cells.txt $^
+	$(PYTHON) scripts/own_check.py cells_slice_synth -- $(PYTHON) kit/check_cells.py --approved build/kit/approved_cells.txt build/ula_slice/synth.v
+	$(PYTHON) scripts/own_check.py cells_top_synth -- $(PYTHON) kit/check_cells.py --approved build/kit/approved_cells.txt build/katla_ula/synth.v
 
 # The check must fail on a netlist with a four-input NAND and an SLVT flop.
 check-kit-selftest: build/kit/approved_cells.txt
@@ -43,7 +49,7 @@ SRAM_LIBS := $(SRAMS:%=$(PLATFORM)/lib/NLDM/%.lib)
 SRAM_LEFS := $(SRAMS:%=$(PLATFORM)/lef/%.lef)
 SLICE_RTL := $(shell $(PYTHON) scripts/design_files.py ula_slice --design designs/ula_slice.json)
 TOP_RTL := $(shell $(PYTHON) scripts/design_files.py katla_ula --design design.json --stop ula_slice)
-SLICE_VIEWS := $(wildcard build/ula_slice/ula_slice_slow.lib build/ula_slice/ula_slice.lef)
+SLICE_VIEWS := build/ula_slice/ula_slice_slow.lib build/ula_slice/ula_slice.lef
 SYNTH_SETTINGS := --text "$(SYNTHESIS_VERSION)" --text "threads $(SYNTH_THREADS) effort $(SYNTH_EFFORT)" tools/synth.tcl build/kit/inputs.sha
 
 synth-slice: build/ula_slice/synth.v
@@ -59,12 +65,12 @@ build/ula_slice/synth.v: build/ula_slice/synth.sha
 build/ula_slice/synth.sha: build/kit/approved_cells.txt FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(SYNTH_SETTINGS) constraints/ula_slice.sdc $(SLICE_RTL) $(SRAM_LIBS) $(SRAM_LEFS)
 
-# The slice is hardened: the top reads its views once they exist, and a black box before.
+# The slice is hardened: the top reads the placed slice's abstract and slow view.
 build/katla_ula/synth.v: build/katla_ula/synth.sha
 	@printf '%s\n' $(TOP_RTL) > build/katla_ula/rtl.f
 	$(call synthesize,katla_ula,$(filter %.lib,$(SLICE_VIEWS)),$(filter %.lef,$(SLICE_VIEWS)),ula_slice)
 
-build/katla_ula/synth.sha: build/kit/approved_cells.txt FORCE
+build/katla_ula/synth.sha: build/kit/approved_cells.txt build/ula_slice/ula_slice.lef FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(SYNTH_SETTINGS) constraints/katla_ula.sdc $(TOP_RTL) $(SLICE_VIEWS)
 
 # SIGN-OFF

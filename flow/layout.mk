@@ -20,7 +20,7 @@ SLICE_CHANNEL := 10
 TOP_DENSITY := 0.60
 TOP_SETTINGS := --text "channel $(SLICE_CHANNEL) density $(TOP_DENSITY)"
 
-.PHONY: layout-slice layout-top views-slice check-floorplan early
+.PHONY: layout-slice layout-top views-slice check-floorplan check-floorplan-selftest early
 
 layout-slice: build/ula_slice/3_place.odb
 views-slice: build/ula_slice/ula_slice.lef
@@ -68,16 +68,30 @@ build/katla_ula/place.sha: build/katla_ula/2_floorplan.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(TOP_SETTINGS) build/katla_ula/2_floorplan.odb flow/top/place.tcl
 
 # CHECKS
+# Each check runs under its key in signoff/pending.
+SLICE_CHECK_ENV = LEVEL=ula_slice LEF_FILES="$(TECH_LEF) $(KIT_LEFS) $(SRAM_LEFS)"
+TOP_CHECK_ENV = LEVEL=katla_ula LEF_FILES="$(TECH_LEF) $(KIT_LEFS) build/ula_slice/ula_slice.lef"
+
 check-floorplan: build/ula_slice/3_place.odb build/katla_ula/3_place.odb
-	LEVEL=ula_slice STAGE=floorplan DEF_FILE=build/ula_slice/2_floorplan.def LEF_FILES="$(TECH_LEF) $(KIT_LEFS) $(SRAM_LEFS)" \
-		openroad -exit scripts/check_floorplan.tcl
-	LEVEL=ula_slice STAGE=placed DEF_FILE=build/ula_slice/3_place.def LEF_FILES="$(TECH_LEF) $(KIT_LEFS) $(SRAM_LEFS)" \
-		openroad -exit scripts/check_floorplan.tcl
-	LEVEL=katla_ula STAGE=floorplan DEF_FILE=build/katla_ula/2_floorplan.def LEF_FILES="$(TECH_LEF) $(KIT_LEFS) build/ula_slice/ula_slice.lef" \
-		openroad -exit scripts/check_floorplan.tcl
-	LEVEL=katla_ula STAGE=placed DEF_FILE=build/katla_ula/3_place.def LEF_FILES="$(TECH_LEF) $(KIT_LEFS) build/ula_slice/ula_slice.lef" \
-		openroad -exit scripts/check_floorplan.tcl
+	$(SLICE_CHECK_ENV) STAGE=floorplan DEF_FILE=build/ula_slice/2_floorplan.def \
+		$(PYTHON) scripts/own_check.py floorplan_slice_start -- openroad -exit scripts/check_floorplan.tcl
+	$(SLICE_CHECK_ENV) STAGE=placed DEF_FILE=build/ula_slice/3_place.def \
+		$(PYTHON) scripts/own_check.py floorplan_slice_placed -- openroad -exit scripts/check_floorplan.tcl
+	$(TOP_CHECK_ENV) STAGE=floorplan DEF_FILE=build/katla_ula/2_floorplan.def \
+		$(PYTHON) scripts/own_check.py floorplan_top_start -- openroad -exit scripts/check_floorplan.tcl
+	$(TOP_CHECK_ENV) STAGE=placed DEF_FILE=build/katla_ula/3_place.def \
+		$(PYTHON) scripts/own_check.py floorplan_top_placed -- openroad -exit scripts/check_floorplan.tcl
 
 early: build/ula_slice/3_place.odb build/katla_ula/3_place.odb
 	signoff run signoff/ula_slice.toml --early build/ula_slice/3_place.def
 	signoff run signoff/katla_ula.toml --early build/katla_ula/3_place.def
+
+# The check must refuse a slice floorplan with a bank turned the wrong way.
+check-floorplan-selftest: build/ula_slice/2_floorplan.odb
+	LEF_FILES="$(TECH_LEF) $(KIT_LEFS) $(SRAM_LEFS)" DEF_FILE=build/ula_slice/2_floorplan.def \
+		BAD_DEF_FILE=build/ula_slice/turned_bank.def openroad -exit tests/cases/floorplan/turn_bank.tcl > build/ula_slice/turned_bank.log 2>&1
+	@if LEVEL=ula_slice STAGE=floorplan DEF_FILE=build/ula_slice/turned_bank.def LEF_FILES="$(TECH_LEF) $(KIT_LEFS) $(SRAM_LEFS)" \
+		openroad -exit scripts/check_floorplan.tcl > build/ula_slice/turned_bank_check.log 2>&1; then \
+		echo "check-floorplan-selftest: the turned bank passed"; exit 1; fi
+	@grep -q "FAIL nine banks" build/ula_slice/turned_bank_check.log
+	@echo "check-floorplan-selftest: the turned bank failed, as it must"

@@ -33,10 +33,93 @@ module bin_store #(
     10'd835, 10'd732, 10'd911, 10'd808, 10'd987, 10'd884, 10'd39, 10'd960
   };
 
-  // REQUEST SELECT
+  // BANK SELECT
+  // One request, a word and its mirror in a read or a single word in a write,
+  // gives each bank its enable and address.
+  typedef struct packed {
+    logic [8:0]      ce;
+    logic [8:0][7:0] address;
+    logic [1:0]      lower_bank;
+    logic [1:0]      upper_bank;
+    logic            lower_in_bank8;
+    logic            upper_in_bank8;
+    logic            word_upper;    // word 77 to 152
+    logic            word_middle;   // word 76, its own mirror
+  } bank_select_t;
+
+  function automatic bank_select_t bank_select(input logic [3:0] symbol, input logic [7:0] word, input logic active, input logic write);
+    logic [7:0] lower_offset;
+    logic [7:0] upper_offset;
+    logic [9:0] lower_linear;  // L - 54, modulo 1024
+    logic [9:0] upper_linear;  // U, modulo 1024
+    logic [7:0] lower_bank8_address;
+    logic [7:0] upper_bank8_address;
+    logic       lower_enable;
+    logic       upper_enable;
+
+    bank_select.word_upper = word >= 8'd77;
+    bank_select.word_middle = word == 8'd76;
+
+    lower_offset = bank_select.word_upper ? ~word : word;
+    upper_offset = ~lower_offset;
+    lower_linear = LOWER_BASE[{symbol, bank_select.word_upper}] + {2'd0, lower_offset};
+    upper_linear = UPPER_BASE[{symbol, !bank_select.word_upper}] + {2'd0, upper_offset};
+    bank_select.lower_bank = lower_linear[9:8];
+    bank_select.upper_bank = upper_linear[9:8];
+
+    // Symbol 0 words 0 to 53 sit at 0 to 53 of bank 8, symbol 13 words 113 to 152 at 54 to 93.
+    bank_select.lower_in_bank8 = (symbol == 4'd0) && ((word < 8'd54) || (word > 8'd98));
+    bank_select.upper_in_bank8 = (symbol == 4'd13) && ((word >= 8'd113) || (word <= 8'd39));
+    lower_bank8_address = bank_select.word_upper ? 8'd152 - word : word;
+    upper_bank8_address = bank_select.word_upper ? word - 8'd59 : 8'd93 - word;
+
+    lower_enable = active && (write ? !bank_select.word_upper : 1'b1);
+    upper_enable = active && (write ? bank_select.word_upper : !bank_select.word_middle);
+
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_select.ce[bank] = lower_enable && !bank_select.lower_in_bank8 && (lower_linear[9:8] == 2'(bank));
+      bank_select.address[bank] = lower_linear[7:0];
+    end
+    for (int bank = 4; bank < 8; bank++) begin
+      bank_select.ce[bank] = upper_enable && !bank_select.upper_in_bank8 && (upper_linear[9:8] == 2'(bank - 4));
+      bank_select.address[bank] = upper_linear[7:0];
+    end
+    bank_select.ce[8] = (lower_enable && bank_select.lower_in_bank8) || (upper_enable && bank_select.upper_in_bank8);
+    bank_select.address[8] = bank_select.lower_in_bank8 ? lower_bank8_address : upper_bank8_address;
+  endfunction
+
+  // WRITE STAGE
+  // A write's bank controls are formed from the capture's request and
+  // registered, so writes reach the bank pins from flops. Reads keep the
+  // two-cycle answer, since capture and analysis never overlap.
+  bank_select_t write_select;
+  logic [8:0]        write_ce;
+  logic [8:0][7:0]   write_address;
+  logic [127:0]      write_data;
+
+  assign write_select = bank_select(wr_symbol, wr_word, wr_en, 1'b1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ce <= 9'd0;
+    end
+    else begin
+      write_ce <= write_select.ce;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wr_en) begin
+      write_address <= write_select.address;
+      write_data <= wr_data;
+    end
+  end
+
+  // READ SELECT
   logic       read_active;
   logic [3:0] read_symbol;
   logic [7:0] read_word;
+  bank_select_t read_select;
 
   always_comb begin
     read_symbol = 4'd0;
@@ -49,69 +132,20 @@ module bin_store #(
     end
   end
 
-  assign read_active = (|rd_en) && !wr_en;
-
-  logic [3:0] symbol;
-  logic [7:0] word;
-
-  assign symbol = wr_en ? wr_symbol : read_symbol;
-  assign word = wr_en ? wr_word : read_word;
-
-  // GROUP ADDRESSES
-  logic        word_upper;    // word 77 to 152
-  logic        word_middle;   // word 76, its own mirror
-  logic [7:0]  lower_offset;
-  logic [7:0]  upper_offset;
-  logic [9:0]  lower_linear;  // L - 54, modulo 1024
-  logic [9:0]  upper_linear;  // U, modulo 1024
-
-  assign word_upper = word >= 8'd77;
-  assign word_middle = word == 8'd76;
-
-  assign lower_offset = word_upper ? ~word : word;
-  assign upper_offset = ~lower_offset;
-
-  assign lower_linear = LOWER_BASE[{symbol, word_upper}] + {2'd0, lower_offset};
-  assign upper_linear = UPPER_BASE[{symbol, !word_upper}] + {2'd0, upper_offset};
-
-  // BANK 8 WORDS
-  // Symbol 0 words 0 to 53 sit at 0 to 53, symbol 13 words 113 to 152 at 54 to 93.
-  logic       lower_in_bank8;
-  logic       upper_in_bank8;
-  logic [7:0] lower_bank8_address;
-  logic [7:0] upper_bank8_address;
-
-  assign lower_in_bank8 = (symbol == 4'd0) && ((word < 8'd54) || (word > 8'd98));
-  assign upper_in_bank8 = (symbol == 4'd13) && ((word >= 8'd113) || (word <= 8'd39));
-
-  assign lower_bank8_address = word_upper ? 8'd152 - word : word;
-  assign upper_bank8_address = word_upper ? word - 8'd59 : 8'd93 - word;
+  assign read_active = |rd_en;
+  assign read_select = bank_select(read_symbol, read_word, read_active, 1'b0);
 
   // BANK CONTROL
-  logic              lower_enable;
-  logic              upper_enable;
+  logic              writing;
   logic [8:0]        bank_ce;
   logic [8:0]        bank_we;
   logic [8:0][7:0]   bank_address;
   logic [8:0][127:0] bank_rdata;
 
-  assign lower_enable = wr_en ? !word_upper : read_active;
-  assign upper_enable = wr_en ? word_upper : read_active && !word_middle;
-
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      bank_ce[bank] = lower_enable && !lower_in_bank8 && (lower_linear[9:8] == 2'(bank));
-      bank_address[bank] = lower_linear[7:0];
-    end
-    for (int bank = 4; bank < 8; bank++) begin
-      bank_ce[bank] = upper_enable && !upper_in_bank8 && (upper_linear[9:8] == 2'(bank - 4));
-      bank_address[bank] = upper_linear[7:0];
-    end
-    bank_ce[8] = (lower_enable && lower_in_bank8) || (upper_enable && upper_in_bank8);
-    bank_address[8] = lower_in_bank8 ? lower_bank8_address : upper_bank8_address;
-  end
-
-  assign bank_we = wr_en ? bank_ce : 9'd0;
+  assign writing = |write_ce;
+  assign bank_ce = writing ? write_ce : read_select.ce;
+  assign bank_we = write_ce;
+  assign bank_address = writing ? write_address : read_select.address;
 
   // BANKS
   sram_256x128 u_bank0 (
@@ -119,7 +153,7 @@ module bin_store #(
     .ce    (bank_ce[0]),
     .we    (bank_we[0]),
     .addr  (bank_address[0]),
-    .wdata (wr_data),
+    .wdata (write_data),
     .rdata (bank_rdata[0])
   );
 
@@ -128,7 +162,7 @@ module bin_store #(
     .ce    (bank_ce[1]),
     .we    (bank_we[1]),
     .addr  (bank_address[1]),
-    .wdata (wr_data),
+    .wdata (write_data),
     .rdata (bank_rdata[1])
   );
 
@@ -137,7 +171,7 @@ module bin_store #(
     .ce    (bank_ce[2]),
     .we    (bank_we[2]),
     .addr  (bank_address[2]),
-    .wdata (wr_data),
+    .wdata (write_data),
     .rdata (bank_rdata[2])
   );
 
@@ -146,7 +180,7 @@ module bin_store #(
     .ce    (bank_ce[3]),
     .we    (bank_we[3]),
     .addr  (bank_address[3]),
-    .wdata (wr_data),
+    .wdata (write_data),
     .rdata (bank_rdata[3])
   );
 
@@ -155,7 +189,7 @@ module bin_store #(
     .ce    (bank_ce[4]),
     .we    (bank_we[4]),
     .addr  (bank_address[4]),
-    .wdata (wr_data),
+    .wdata (write_data),
     .rdata (bank_rdata[4])
   );
 
@@ -164,7 +198,7 @@ module bin_store #(
     .ce    (bank_ce[5]),
     .we    (bank_we[5]),
     .addr  (bank_address[5]),
-    .wdata (wr_data),
+    .wdata (write_data),
     .rdata (bank_rdata[5])
   );
 
@@ -173,7 +207,7 @@ module bin_store #(
     .ce    (bank_ce[6]),
     .we    (bank_we[6]),
     .addr  (bank_address[6]),
-    .wdata (wr_data),
+    .wdata (write_data),
     .rdata (bank_rdata[6])
   );
 
@@ -182,7 +216,7 @@ module bin_store #(
     .ce    (bank_ce[7]),
     .we    (bank_we[7]),
     .addr  (bank_address[7]),
-    .wdata (wr_data),
+    .wdata (write_data),
     .rdata (bank_rdata[7])
   );
 
@@ -191,7 +225,7 @@ module bin_store #(
     .ce    (bank_ce[8]),
     .we    (bank_we[8]),
     .addr  (bank_address[8]),
-    .wdata (wr_data),
+    .wdata (write_data),
     .rdata (bank_rdata[8])
   );
 
@@ -209,18 +243,18 @@ module bin_store #(
       read_pending <= 1'b0;
     end
     else begin
-      read_pending <= read_active;
+      read_pending <= read_active && !writing;
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_active) begin
-      lower_bank <= lower_linear[9:8];
-      upper_bank <= upper_linear[9:8];
-      lower_from_bank8 <= lower_in_bank8;
-      upper_from_bank8 <= upper_in_bank8;
-      word_from_upper <= word_upper;
-      mirror_from_upper <= !word_upper && !word_middle;
+      lower_bank <= read_select.lower_bank;
+      upper_bank <= read_select.upper_bank;
+      lower_from_bank8 <= read_select.lower_in_bank8;
+      upper_from_bank8 <= read_select.upper_in_bank8;
+      word_from_upper <= read_select.word_upper;
+      mirror_from_upper <= !read_select.word_upper && !read_select.word_middle;
     end
   end
 

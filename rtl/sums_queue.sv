@@ -89,7 +89,6 @@ module sums_queue #(
   logic [DEPTH-1:0] candidates;
   logic             pick_found;
   logic [1:0]       pick;
-  logic             pick_touched;
 
   always_comb begin
     candidates = entry_valid;
@@ -109,9 +108,8 @@ module sums_queue #(
     end
   end
 
-  assign pick_touched = !entry_first[pick];
-
   // ENGINE
+  // The first flush of a user in a pass is written without a read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= ENGINE_IDLE;
@@ -127,7 +125,7 @@ module sums_queue #(
         end
         default: begin
           if (pick_found) begin
-            state <= pick_touched ? ENGINE_READ : ENGINE_WRITE;
+            state <= entry_first[pick] ? ENGINE_WRITE : ENGINE_READ;
             active <= pick;
           end
           else begin
@@ -266,7 +264,8 @@ module sums_queue #(
   end
 
   // LANDING REGISTERS
-  // A lane flushes a set at most once in 12 cycles, and a landing register waits at most a few cycles.
+  // Each lane has its own landing register, which waits a few cycles at most. It is free again long before
+  // the lane flushes the same set again, at least 12 cycles later.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       landing_valid <= '0;

@@ -44,6 +44,15 @@ module ula_slice #(
   output logic [3:0]   scan_out
 );
 
+  // RESET
+  // The top's synchronized reset is registered at the edge like every other
+  // input, so that its fan-out to the slice's registers has a whole cycle.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // CAPTURE
   logic         store_write;
   logic [3:0]   store_write_symbol;
@@ -58,7 +67,7 @@ module ula_slice #(
 
   bin_capture u_capture (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .bin_valid     (bin_valid),
     .bin_ready     (bin_ready),
     .bin_data      (bin_data),
@@ -100,7 +109,7 @@ module ula_slice #(
     .LANES (LANES)
   ) u_bin_store (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .wr_en          (store_write),
     .wr_symbol      (store_write_symbol),
     .wr_word        (store_write_word),
@@ -123,7 +132,7 @@ module ula_slice #(
     .LANES (LANES)
   ) u_alloc (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_n),
     .rd_en     (map_rd_en),
     .rd_addr   (map_rd_addr),
     .rd_data   (map_rd_data),
@@ -153,7 +162,7 @@ module ula_slice #(
     .LANES (LANES)
   ) u_corr_store (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_n),
     .rd_en     (corr_rd_en),
     .rd_addr   (corr_rd_addr),
     .rd_data   (corr_rd_data),
@@ -179,7 +188,7 @@ module ula_slice #(
       .INDEX (lane)
     ) u_lane (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (reset_n),
       .pass_start    (pass_start),
       .evm_pass      (evm_pass),
       .bin_rd_en     (bin_rd_en[lane]),
@@ -214,7 +223,7 @@ module ula_slice #(
     .LANES (LANES)
   ) u_sums_store (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .fl_valid      (fl_valid),
     .fl_set        (fl_set),
     .fl_user       (fl_user),
@@ -240,7 +249,7 @@ module ula_slice #(
 
   user_solver u_solver (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .start         (solver_start),
     .recip_step    (recip_step),
     .done          (solver_done),
@@ -280,7 +289,7 @@ module ula_slice #(
     .LANES (LANES)
   ) u_ctrl (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .cfg_valid        (cfg_valid),
     .cfg_write        (cfg_write),
     .cfg_space        (cfg_space),
@@ -340,7 +349,7 @@ module ula_slice #(
   // REPORT
   slice_report u_report (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .rpt_ready        (rpt_ready),
     .rpt_valid        (rpt_valid),
     .rpt_data         (rpt_data),
