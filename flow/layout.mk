@@ -20,7 +20,7 @@ SLICE_CHANNEL := 10
 TOP_DENSITY := 0.60
 TOP_SETTINGS := --text "channel $(SLICE_CHANNEL) density $(TOP_DENSITY)"
 
-.PHONY: layout-slice layout-top views-slice check-floorplan check-floorplan-selftest early
+.PHONY: layout-slice layout-top views-slice check-floorplan check-floorplan-selftest early pictures
 
 layout-slice: build/ula_slice/3_place.odb
 views-slice: build/ula_slice/ula_slice.lef
@@ -95,3 +95,10 @@ check-floorplan-selftest: build/ula_slice/2_floorplan.odb
 		echo "check-floorplan-selftest: the turned bank passed"; exit 1; fi
 	@grep -q "FAIL nine banks" build/ula_slice/turned_bank_check.log
 	@echo "check-floorplan-selftest: the turned bank failed, as it must"
+
+# PICTURES
+pictures: build/ula_slice/3_place.odb build/katla_ula/3_place.odb
+	LEF_FILES="$(TECH_LEF) $(KIT_LEFS) $(SRAM_LEFS)" DEF_FILE=build/ula_slice/3_place.def \
+		IMAGE_FILE=runs/ula_slice_place.png IMAGE_WIDTH=520 $(PYTHON) flow/picture.py
+	LEF_FILES="$(TECH_LEF) $(KIT_LEFS) build/ula_slice/ula_slice.lef" DEF_FILE=build/katla_ula/3_place.def \
+		IMAGE_FILE=runs/katla_ula_place.png IMAGE_WIDTH=640 $(PYTHON) flow/picture.py
