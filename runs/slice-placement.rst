@@ -21,8 +21,9 @@ causes stood out in the failing paths, grouped by endpoint:
 
 For S2 the bank addresses came from per-symbol base tables and one add. For
 S3 the write's bank controls were formed a cycle ahead and registered, and
-the slice registered ``rst_n`` at its edge like every other input. Synthesis
-then aimed at the full clock, and the reset fan-out got a whole cycle.
+the slice registered ``rst_n`` at its edge like every other input, so the
+reset fan-out got a whole cycle. The bank pins then left synthesis's list of
+worst paths, which the lanes' image term heads in S2 and S3.
 
 .. list-table::
    :header-rows: 1
