@@ -13,7 +13,7 @@ include tools/tools.mk
 
 # The test command: the model, the checks' own self-tests, the benches, the
 # flow at full size as far as it goes, and the checks of its results.
-test: model-test kit check-kit-selftest bench layout-top check-kit check-floorplan-selftest check-floorplan early
+test: model-test kit check-kit-selftest bench layout-top check-kit check-kit-placed check-floorplan-selftest check-floorplan early
 
 model-test:
 	$(PYTHON) -m pytest -q model/test_model.py

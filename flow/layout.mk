@@ -20,7 +20,7 @@ SLICE_CHANNEL := 10
 TOP_DENSITY := 0.60
 TOP_SETTINGS := --text "channel $(SLICE_CHANNEL) density $(TOP_DENSITY)"
 
-.PHONY: layout-slice layout-top views-slice check-floorplan check-floorplan-selftest early pictures
+.PHONY: layout-slice layout-top views-slice check-floorplan check-floorplan-selftest check-kit-placed early pictures
 
 layout-slice: build/ula_slice/3_place.odb
 views-slice: build/ula_slice/ula_slice.lef
@@ -102,3 +102,8 @@ pictures: build/ula_slice/3_place.odb build/katla_ula/3_place.odb
 		IMAGE_FILE=runs/ula_slice_place.png IMAGE_WIDTH=520 $(PYTHON) flow/picture.py
 	LEF_FILES="$(TECH_LEF) $(KIT_LEFS) build/ula_slice/ula_slice.lef" DEF_FILE=build/katla_ula/3_place.def \
 		IMAGE_FILE=runs/katla_ula_place.png IMAGE_WIDTH=640 $(PYTHON) flow/picture.py
+
+# Off-list cells and the SLVT share in the placed databases.
+check-kit-placed: build/ula_slice/3_place.odb build/katla_ula/3_place.odb
+	$(PYTHON) scripts/own_check.py cells_slice_placed -- $(PYTHON) kit/check_cells.py --approved build/kit/approved_cells.txt build/ula_slice/3_place.def
+	$(PYTHON) scripts/own_check.py cells_top_placed -- $(PYTHON) kit/check_cells.py --approved build/kit/approved_cells.txt build/katla_ula/3_place.def
