@@ -20,9 +20,10 @@ SLICE_CHANNEL := 10
 TOP_DENSITY := 0.60
 TOP_SETTINGS := --text "channel $(SLICE_CHANNEL) density $(TOP_DENSITY)"
 
-.PHONY: layout-slice layout-top views-slice check-floorplan check-floorplan-selftest check-kit-placed early pictures
+.PHONY: layout-slice route-slice layout-top views-slice check-floorplan check-floorplan-selftest check-kit-placed early pictures
 
 layout-slice: build/ula_slice/3_place.odb
+route-slice: build/ula_slice/5_route.odb
 views-slice: build/ula_slice/ula_slice.lef
 layout-top: build/katla_ula/3_place.odb
 
@@ -41,6 +42,24 @@ build/ula_slice/3_place.odb: build/ula_slice/place.sha
 
 build/ula_slice/place.sha: build/ula_slice/2_floorplan.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(SLICE_SETTINGS) build/ula_slice/2_floorplan.odb flow/slice/place.tcl
+
+build/ula_slice/4_cts.odb: build/ula_slice/cts.sha
+	$(SLICE_LAYOUT_ENV) $(call layout_step,flow/slice/cts.tcl,build/ula_slice/4_cts.log)
+
+build/ula_slice/cts.sha: build/ula_slice/3_place.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ build/ula_slice/3_place.odb flow/slice/cts.tcl flow/clock_pins.tcl
+
+build/ula_slice/5_1_grt.odb: build/ula_slice/grt.sha
+	$(SLICE_LAYOUT_ENV) $(call layout_step,flow/slice/groute.tcl,build/ula_slice/5_1_grt.log)
+
+build/ula_slice/grt.sha: build/ula_slice/4_cts.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ build/ula_slice/4_cts.odb flow/slice/groute.tcl
+
+build/ula_slice/5_route.odb: build/ula_slice/route.sha
+	$(SLICE_LAYOUT_ENV) $(call layout_step,flow/slice/droute.tcl,build/ula_slice/5_2_route.log)
+
+build/ula_slice/route.sha: build/ula_slice/5_1_grt.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ build/ula_slice/5_1_grt.odb flow/slice/droute.tcl
 
 # The top is built on the placed slice's abstract and slow timing view.
 build/ula_slice/ula_slice.lef: build/ula_slice/views.sha

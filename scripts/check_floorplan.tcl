@@ -78,7 +78,7 @@ proc sink_iterms {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           set sinks [concat $sinks [sink_iterms [$out getNet]]]
@@ -154,12 +154,12 @@ if {$level eq "ula_slice"} {
         set bank_ok 0
         puts "  [$inst getName] [$inst getOrient] at y [um $y]"
       }
-    } elseif {[$inst getOrient] ne "R0"} {
+    } elseif {[$inst getOrient] ne ($master eq "fakeram_256x64" ? "MY" : "R0")} {
       set bank_ok 0
       puts "  [$inst getName] [$inst getOrient]"
     }
   }
-  result [expr {$banks == 9 && $bank_ok}] "nine banks in mirrored pairs on the far edge, other macros with pins to the west"
+  result [expr {$banks == 9 && $bank_ok}] "nine banks in mirrored pairs on the far edge, sums and map with pins to the west, corrections facing the map"
   set top_of_column 0.0
   foreach inst $macros {
     if {[[$inst getMaster] getName] ne "fakeram_256x128"} {

@@ -37,10 +37,14 @@ source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 
 # MACROS
 # The nine banks form a row along the far (south) edge, in pairs mirrored
-# about their pin edges, so that two banks share each pin channel. The sums,
-# corrections and map memories stand in a column at the east side with their
-# pins toward the logic, clear of the pin edge in the north.
+# about their pin edges, so that two banks share each pin channel. The sums
+# memories stand in a column at the east side with their pins toward the
+# logic, and the corrections and map memories above them share a channel,
+# all clear of the pin edge in the north.
 set channel 7.0
+# Banks back to back keep a gap, since their M4 supply bars end 48 nm from
+# the macro edge and would break the M4 spacing rule when abutted.
+set back_gap 0.54
 proc macros_of {master_name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -77,10 +81,12 @@ foreach bank [macros_of fakeram_256x128] {
   } else {
     set orient R0
   }
-  place_macro -macro_name [$bank getName] -location [list [snap $x 0.054] $y0] -orientation $orient
+  place_macro -macro_name [$bank getName] -location [list [snap_up $x 0.054] $y0] -orientation $orient
   set x [expr {$x + $width}]
   if {$index % 2 == 0} {
     set x [expr {$x + $channel}]
+  } else {
+    set x [expr {$x + $back_gap}]
   }
   incr index
 }
@@ -98,10 +104,11 @@ set map [lindex [macros_of fakeram7_256x32] 0]
 set upper_y [snap_up [expr {$y0 + 2 * $sums_height + 0.2}] 0.27]
 set map_width [ord::dbu_to_microns [[$map getMaster] getWidth]]
 set corrections_width [ord::dbu_to_microns [[$corrections getMaster] getWidth]]
+# The corrections memory is mirrored so that it and the map share one pin
+# channel, as the banks do, with neither pin edge against the other macro.
 set map_x [snap_down [expr {$x1 - $map_width}] 0.054]
-set corrections_x [snap_down [expr {$map_x - $corrections_width - 0.1}] 0.054]
 place_macro -macro_name [$map getName] -location [list $map_x $upper_y] -orientation R0
-place_macro -macro_name [$corrections getName] -location [list $corrections_x $upper_y] -orientation R0
+place_macro -macro_name [$corrections getName] -location [list $column_x $upper_y] -orientation MY
 
 # CHANNEL BLOCKAGES
 # The pin channels carry the bank buses south on M5, so the placer keeps
@@ -114,6 +121,8 @@ foreach bank [macros_of fakeram_256x128] {
     set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x] [ord::microns_to_dbu $y0] [ord::microns_to_dbu [expr {$x + $channel}]] [ord::microns_to_dbu $bank_row_top]]
     $blockage setSoft
     set x [expr {$x + $channel}]
+  } else {
+    set x [expr {$x + $back_gap}]
   }
   incr index
 }

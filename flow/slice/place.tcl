@@ -28,3 +28,4 @@ report_design_area
 
 write_db $::env(OUT_DIR)/3_place.odb
 write_def $::env(OUT_DIR)/3_place.def
+write_verilog $::env(OUT_DIR)/3_place.v

@@ -1,0 +1,59 @@
+# SRAM CLOCKS
+# The tree builder would put the SRAMs on a tree of their own, clocked well
+# ahead of the flops and costing hold buffers. Their clock pins are taken off
+# the clock before the tree is built and hung on the nearest leaf net of the
+# register tree after it.
+proc detach_macro_clocks {} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pin [$inst findITerm clk]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    lappend detached [list $inst [$pin getNet]]
+    $pin disconnect
+  }
+  return $detached
+}
+
+proc attach_macro_clocks {detached} {
+  set block [ord::get_db_block]
+  foreach pair $detached {
+    lassign $pair inst root
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 0
+    foreach buffer [$block getInsts] {
+      if {![string match "clkbuf*" [$buffer getName]]} {
+        continue
+      }
+      set output [lindex [lmap iterm [$buffer getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      set net [$output getNet]
+      set leaf 0
+      foreach sink [$net getITerms] {
+        if {[string match "SDFH*" [[[$sink getInst] getMaster] getName]]} {
+          set leaf 1
+          break
+        }
+      }
+      if {!$leaf} {
+        continue
+      }
+      lassign [$buffer getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      set best $root
+    }
+    $pin connect $best
+    puts "macro clock: [$inst getName] on [$best getName], [ord::dbu_to_microns $best_distance] um away"
+  }
+}

@@ -1,0 +1,38 @@
+source flow/common.tcl
+source flow/clock_pins.tcl
+read_db $::env(OUT_DIR)/3_place.odb
+read_sdc $::env(SDC_FILE)
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# CLOCK TREE
+set detached [detach_macro_clocks]
+clock_tree_synthesis \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -root_buf BUFx16f_ASAP7_75t_R \
+  -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 40 \
+  -max_slew 50
+attach_macro_clocks $detached
+
+# The port budgets count from the mean clock arrival, which needs the tree.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# REPAIR
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew
+report_design_area
+
+write_db $::env(OUT_DIR)/4_cts.odb
+write_def $::env(OUT_DIR)/4_cts.def
