@@ -329,7 +329,9 @@ Slice ports
 -----------
 
 ``ula_slice`` has its ports on its band-facing edge. Every input is registered
-at the slice's edge and every output comes from a register.
+at the slice's edge and every output comes from a register, except
+``rpt_ready``, which enables the report's output registers directly so that a
+beat stays on ``rpt_data`` until it is taken.
 
 .. list-table::
    :header-rows: 1

@@ -57,7 +57,8 @@ read_sdc -read_dir /opt/signoff [dict get $options sdc]
 set_clock_latency 0 [all_clocks]
 
 # SYNTHESIS
-synthesize -effort [dict get $options effort]
+# The inner stages guide the equivalence checker and leave the netlist as it is.
+synthesize -effort [dict get $options effort] -stages $out/stages
 
 report_results > $out/synth_results.txt
 report_estimate > $out/synth_estimate.txt

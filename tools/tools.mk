@@ -13,6 +13,12 @@ $(SYNTHESIS) tools/synth.tcl top=$(1) out=build/$(1) files=build/$(1)/rtl.f sdc=
 	threads=$(SYNTH_THREADS) effort=$(SYNTH_EFFORT) > build/$(1)/synth.log 2>&1 || (tail -n 30 build/$(1)/synth.log; exit 1)
 endef
 
+# $(1) level, $(2) macro Liberty, $(3) black boxes, $(4) outputs left out, $(5) reference file
+define reference
+$(SYNTHESIS) ref --top $(1) $(addprefix --lib ,$(2)) $(addprefix --blackbox ,$(3)) $(addprefix --remove-port ,$(4)) \
+	--findings $(basename $(5))_findings.txt -o $(5) -f build/$(1)/rtl.f > $(basename $(5)).log 2>&1 || (tail -n 30 $(basename $(5)).log; exit 1)
+endef
+
 # PLACE AND ROUTE
 # $(1) layout script, $(2) log; the step's settings come in the environment
 define layout_step

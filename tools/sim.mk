@@ -1,0 +1,114 @@
+# SIMULATION
+SIM_BUILD := build/sim
+SIM_TIMEOUT := timeout 300
+SRAM_MODELS := $(wildcard sim/*.sv)
+
+.PHONY: scan-shift scan-shift-selftest reset-sim reset-sim-selftest
+
+# CELL MODELS
+# The kit ships Verilog for its RVT cells only. The LVT and SLVT cells are
+# logically the same, so their models are renamed copies, made without the
+# primitive tables that the RVT files already define.
+CELL_MODELS := $(PLATFORM)/verilog/stdcell
+CELL_GROUPS := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020
+CELL_COPIES := $(foreach tag,L SL,$(CELL_GROUPS:%=$(SIM_BUILD)/cells/asap7sc7p5t_%_$(tag).v))
+SHIFT_CELLS := $(CELL_GROUPS:%=$(CELL_MODELS)/asap7sc7p5t_%.v) $(CELL_MODELS)/empty.v $(CELL_COPIES)
+
+$(SIM_BUILD)/cells/%_L.v: $(CELL_MODELS)/%.v
+	@mkdir -p $(@D)
+	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(SIM_BUILD)/cells/%_SL.v: $(CELL_MODELS)/%.v
+	@mkdir -p $(@D)
+	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+# SCAN SHIFT
+# The placed netlists run in the simulator's Verilator mode, which builds the
+# slice in seconds. Each chain's flop count and inversion come from tracing
+# the netlist, and the bench must find them again in the shifted data.
+SHIFT_BENCH := tests/scan/scan_chain_check.sv
+SHIFT_RUN := +verilator+rand+reset+2 +verilator+seed+7
+
+# $(1) folder, $(2) bench top, $(3) netlist, $(4) bench files
+define compile_shift
+@mkdir -p $(1)
+@printf '%s\n' $(SHIFT_CELLS) $(3) $(4) > $(1)/files.f
+$(SIMULATOR) verilate --binary --timing -Wno-fatal --top-module $(2) -Mdir $(1)/obj -o scan_shift \
+	-f $(1)/files.f > $(1)/compile.log 2>&1 || (tail -n 30 $(1)/compile.log; exit 1)
+endef
+
+# The netlists are copied first, so that the trace and the bench read the
+# same one while the layout may be rebuilt.
+$(SIM_BUILD)/%/3_place.v: build/%/3_place.odb
+	@mkdir -p $(@D)
+	cp build/$*/3_place.v $@
+
+$(SIM_BUILD)/ula_slice/chains.args: $(SIM_BUILD)/ula_slice/3_place.v tests/scan/scan_chains.py
+	$(PYTHON) tests/scan/scan_chains.py $< --chains 4 --out $@
+
+$(SIM_BUILD)/ula_slice/obj/scan_shift: $(SIM_BUILD)/ula_slice/3_place.v $(CELL_COPIES) $(SRAM_MODELS) $(SHIFT_BENCH) \
+		tests/scan/scan_shift_slice_tb.sv tools/sim.mk
+	$(call compile_shift,$(SIM_BUILD)/ula_slice,scan_shift_slice_tb,$<,\
+		$(SRAM_MODELS) $(SHIFT_BENCH) tests/scan/scan_shift_slice_tb.sv)
+
+# At the top each slice is a stub with one flop on each chain, so the slice
+# ports of the top's chains are checked as well.
+$(SIM_BUILD)/katla_ula/chains.args: $(SIM_BUILD)/katla_ula/3_place.v tests/scan/scan_chains.py
+	$(PYTHON) tests/scan/scan_chains.py $< --chains 28 --through ula_slice=1 --out $@
+
+$(SIM_BUILD)/katla_ula/obj/scan_shift: $(SIM_BUILD)/katla_ula/3_place.v $(CELL_COPIES) $(SHIFT_BENCH) \
+		tests/scan/ula_slice_stub.sv tests/scan/scan_shift_top_tb.sv tools/sim.mk
+	$(call compile_shift,$(SIM_BUILD)/katla_ula,scan_shift_top_tb,$<,\
+		tests/scan/ula_slice_stub.sv $(SHIFT_BENCH) tests/scan/scan_shift_top_tb.sv)
+
+scan-shift: $(SIM_BUILD)/ula_slice/chains.args $(SIM_BUILD)/ula_slice/obj/scan_shift \
+		$(SIM_BUILD)/katla_ula/chains.args $(SIM_BUILD)/katla_ula/obj/scan_shift
+	$(PYTHON) scripts/own_check.py scan_shift_slice -- $(SIM_TIMEOUT) $(SIM_BUILD)/ula_slice/obj/scan_shift \
+		$(SHIFT_RUN) $$(cat $(SIM_BUILD)/ula_slice/chains.args)
+	$(PYTHON) scripts/own_check.py scan_shift_top -- $(SIM_TIMEOUT) $(SIM_BUILD)/katla_ula/obj/scan_shift \
+		$(SHIFT_RUN) $$(cat $(SIM_BUILD)/katla_ula/chains.args)
+
+# The bench must fail on a slice netlist whose first SI pin in the file is
+# tied to 0, and name exactly one chain.
+BROKEN_CHAIN := $(SIM_BUILD)/broken_chain
+
+scan-shift-selftest: $(SIM_BUILD)/ula_slice/3_place.v $(SIM_BUILD)/ula_slice/chains.args $(CELL_COPIES)
+	@mkdir -p $(BROKEN_CHAIN)
+	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $< > $(BROKEN_CHAIN)/3_place.v
+	$(call compile_shift,$(BROKEN_CHAIN),scan_shift_slice_tb,$(BROKEN_CHAIN)/3_place.v,\
+		$(SRAM_MODELS) $(SHIFT_BENCH) tests/scan/scan_shift_slice_tb.sv)
+	@if $(SIM_TIMEOUT) $(BROKEN_CHAIN)/obj/scan_shift $(SHIFT_RUN) $$(cat $(SIM_BUILD)/ula_slice/chains.args) \
+		> $(BROKEN_CHAIN)/run.log 2>&1; then \
+		cat $(BROKEN_CHAIN)/run.log; echo "scan-shift-selftest: the broken chain passed"; exit 1; fi
+	@grep "FAIL scan chain" $(BROKEN_CHAIN)/run.log
+	@test $$(grep -c "FAIL scan chain" $(BROKEN_CHAIN)/run.log) -eq 1
+	@echo "scan-shift-selftest: the broken chain failed, as it must"
+
+# RESET
+# The RTL runs in four states from X. The top takes every RTL file, slices
+# included.
+RESET_BUILD := $(SIM_BUILD)/reset
+RESET_SIM := $(SIMULATOR) sim --seed 1 --timescale 1ns/1ps
+RESET_TOP_RTL = $(shell $(PYTHON) scripts/design_files.py katla_ula --design design.json)
+
+reset-sim:
+	$(PYTHON) scripts/own_check.py reset_sim_slice -- $(SIM_TIMEOUT) $(RESET_SIM) --top reset_slice_tb \
+		$(SLICE_RTL) $(SRAM_MODELS) tests/reset/reset_slice_tb.sv
+	$(PYTHON) scripts/own_check.py reset_sim_top -- $(SIM_TIMEOUT) $(RESET_SIM) --top reset_top_tb \
+		$(RESET_TOP_RTL) $(SRAM_MODELS) tests/reset/reset_top_tb.sv
+
+# Each bench must fail on a copy of the RTL that has lost the reset of one
+# control register: the slice's job flag and the APB ready.
+reset-sim-selftest:
+	@mkdir -p $(RESET_BUILD)
+	sed "0,/^      armed <= 1'b0;$$/{//d}" rtl/slice_ctrl.sv > $(RESET_BUILD)/slice_ctrl.sv
+	@if $(SIM_TIMEOUT) $(RESET_SIM) --top reset_slice_tb $(patsubst rtl/slice_ctrl.sv,$(RESET_BUILD)/slice_ctrl.sv,$(SLICE_RTL)) \
+		$(SRAM_MODELS) tests/reset/reset_slice_tb.sv > $(RESET_BUILD)/slice_mutant.log 2>&1; then \
+		cat $(RESET_BUILD)/slice_mutant.log; echo "reset-sim-selftest: the slice without the job flag's reset passed"; exit 1; fi
+	@grep "FAIL ctl_armed unknown" $(RESET_BUILD)/slice_mutant.log
+	sed "0,/^            pready <= 1'b0;$$/{//d}" rtl/apb_regs.sv > $(RESET_BUILD)/apb_regs.sv
+	@if $(SIM_TIMEOUT) $(RESET_SIM) --top reset_top_tb $(patsubst rtl/apb_regs.sv,$(RESET_BUILD)/apb_regs.sv,$(RESET_TOP_RTL)) \
+		$(SRAM_MODELS) tests/reset/reset_top_tb.sv > $(RESET_BUILD)/top_mutant.log 2>&1; then \
+		cat $(RESET_BUILD)/top_mutant.log; echo "reset-sim-selftest: the top without the APB ready's reset passed"; exit 1; fi
+	@grep "FAIL apb_pready unknown" $(RESET_BUILD)/top_mutant.log
+	@echo "reset-sim-selftest: both copies failed, as they must"
