@@ -5,6 +5,8 @@ SYNTH_THREADS := 8
 SYNTH_EFFORT := high
 
 include tools/tools.mk
+include tools/equiv.mk
+include tools/sim.mk
 -include flow/layout.mk
 
 .PHONY: kit synth-slice synth-top check-kit check-kit-selftest model-test bench test FORCE

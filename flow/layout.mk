@@ -4,6 +4,10 @@
 LAYOUT_THREADS ?= 8
 KIT_LEFS = $(shell cat build/kit/lef.list)
 KIT_SLOW_LIBS = $(shell cat build/kit/lib_ss.list)
+KIT_TYPICAL_LIBS = $(shell cat build/kit/lib_tt.list)
+KIT_FAST_LIBS = $(shell cat build/kit/lib_ff.list)
+CELL_GDS = $(foreach tag,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 COMMON_FLOW := flow/common.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 
 SLICE_LAYOUT_ENV = LEF_FILES="$(TECH_LEF) $(KIT_LEFS) $(SRAM_LEFS)" \
@@ -20,12 +24,13 @@ SLICE_CHANNEL := 10
 TOP_DENSITY := 0.60
 TOP_SETTINGS := --text "channel $(SLICE_CHANNEL) density $(TOP_DENSITY)"
 
-.PHONY: layout-slice route-slice layout-top views-slice check-floorplan check-floorplan-selftest check-kit-placed early pictures
+.PHONY: layout-slice route-slice layout-top route-top views-slice check-floorplan check-floorplan-selftest check-kit-placed early pictures
 
 layout-slice: build/ula_slice/3_place.odb
-route-slice: build/ula_slice/5_route.odb
+route-slice: build/ula_slice/final.gds
 views-slice: build/ula_slice/ula_slice.lef
 layout-top: build/katla_ula/3_place.odb
+route-top: build/katla_ula/final.gds
 
 # SLICE
 build/ula_slice/2_floorplan.odb: build/ula_slice/floorplan.sha
@@ -61,13 +66,25 @@ build/ula_slice/5_route.odb: build/ula_slice/route.sha
 build/ula_slice/route.sha: build/ula_slice/5_1_grt.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ build/ula_slice/5_1_grt.odb flow/slice/droute.tcl
 
-# The top is built on the placed slice's abstract and slow timing view.
+# The top is built on the routed slice's abstract and slow timing view.
 build/ula_slice/ula_slice.lef: build/ula_slice/views.sha
-	$(SLICE_LAYOUT_ENV) ABSTRACT_DB=build/ula_slice/3_place.odb VIEW_CORNER=slow \
-		$(call layout_step,flow/slice/abstract.tcl,build/ula_slice/views.log)
+	$(SLICE_LAYOUT_ENV) VIEW_CORNER=slow $(call layout_step,flow/slice/abstract.tcl,build/ula_slice/views_slow.log)
+	$(SLICE_LAYOUT_ENV) LIB_FILES="$(KIT_TYPICAL_LIBS) $(SRAM_LIBS)" VIEW_CORNER=typical \
+		$(call layout_step,flow/slice/abstract.tcl,build/ula_slice/views_typical.log)
+	$(SLICE_LAYOUT_ENV) LIB_FILES="$(KIT_FAST_LIBS) $(SRAM_LIBS)" VIEW_CORNER=fast \
+		$(call layout_step,flow/slice/abstract.tcl,build/ula_slice/views_fast.log)
 
-build/ula_slice/views.sha: build/ula_slice/3_place.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ build/ula_slice/3_place.odb flow/slice/abstract.tcl constraints/ula_slice.sdc
+build/ula_slice/views.sha: build/ula_slice/5_route.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ build/ula_slice/5_route.odb flow/slice/abstract.tcl constraints/ula_slice.sdc
+
+# FINAL FILES
+# The routed database is the slice's final layout, streamed to GDS with the
+# standard cells' own layouts.
+build/ula_slice/final.gds: build/ula_slice/5_route.odb
+	cp build/ula_slice/5_route.def build/ula_slice/final.def
+	cp build/ula_slice/5_route.v build/ula_slice/final.v
+	KLAYOUT_TECH=$(PLATFORM)/KLayout/asap7.lyt LEF_FILES="$(TECH_LEF) $(KIT_LEFS) $(SRAM_LEFS)" \
+		DEF_FILE=build/ula_slice/final.def GDS_FILES="$(CELL_GDS)" GDS_FILE=$@ $(KLAYOUT_PYTHON) flow/gds.py
 
 # TOP
 build/katla_ula/2_floorplan.odb: build/katla_ula/floorplan.sha
@@ -85,6 +102,30 @@ build/katla_ula/3_place.odb: build/katla_ula/place.sha
 
 build/katla_ula/place.sha: build/katla_ula/2_floorplan.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(TOP_SETTINGS) build/katla_ula/2_floorplan.odb flow/top/place.tcl
+
+build/katla_ula/4_cts.odb: build/katla_ula/cts.sha
+	$(TOP_LAYOUT_ENV) $(call layout_step,flow/top/cts.tcl,build/katla_ula/4_cts.log)
+
+build/katla_ula/cts.sha: build/katla_ula/3_place.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ build/katla_ula/3_place.odb flow/top/cts.tcl
+
+build/katla_ula/5_1_grt.odb: build/katla_ula/grt.sha
+	$(TOP_LAYOUT_ENV) $(call layout_step,flow/top/groute.tcl,build/katla_ula/5_1_grt.log)
+
+build/katla_ula/grt.sha: build/katla_ula/4_cts.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ build/katla_ula/4_cts.odb flow/top/groute.tcl
+
+build/katla_ula/5_route.odb: build/katla_ula/route.sha
+	$(TOP_LAYOUT_ENV) $(call layout_step,flow/top/droute.tcl,build/katla_ula/5_2_route.log)
+
+build/katla_ula/route.sha: build/katla_ula/5_1_grt.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ build/katla_ula/5_1_grt.odb flow/top/droute.tcl
+
+build/katla_ula/final.gds: build/katla_ula/5_route.odb build/ula_slice/final.gds
+	cp build/katla_ula/5_route.def build/katla_ula/final.def
+	cp build/katla_ula/5_route.v build/katla_ula/final.v
+	KLAYOUT_TECH=$(PLATFORM)/KLayout/asap7.lyt LEF_FILES="$(TECH_LEF) $(KIT_LEFS) build/ula_slice/ula_slice.lef" \
+		DEF_FILE=build/katla_ula/final.def GDS_FILES="$(CELL_GDS) build/ula_slice/final.gds" GDS_FILE=$@ $(KLAYOUT_PYTHON) flow/gds.py
 
 # CHECKS
 # Each check runs under its key in signoff/pending.

@@ -87,6 +87,13 @@ module report_collector (
     always_ff @(posedge clk) begin
         if (taken) begin
             beat_data <= offered_data;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            beat_last <= 1'b0;
+        end else if (taken) begin
             beat_last <= offered_last;
         end
     end
@@ -242,11 +249,24 @@ module report_collector (
     always_ff @(posedge clk) begin
         if (advance) begin
             res_tdata <= skid_valid ? skid_data : push_data;
-            res_tlast <= skid_valid ? skid_last : push_last;
         end
         if (!skid_valid) begin
             skid_data <= push_data;
-            skid_last <= push_last;
+        end
+    end
+
+    // The last flags are reset, so that res_tlast is never unknown.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            res_tlast <= 1'b0;
+            skid_last <= 1'b0;
+        end else begin
+            if (advance) begin
+                res_tlast <= skid_valid ? skid_last : push_last;
+            end
+            if (!skid_valid) begin
+                skid_last <= push_last;
+            end
         end
     end
 

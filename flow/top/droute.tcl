@@ -1,0 +1,23 @@
+source flow/common.tcl
+read_db $::env(OUT_DIR)/5_1_grt.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# DETAILED ROUTE
+detailed_route -output_drc $::env(OUT_DIR)/5_2_route_drc.rpt -verbose 1
+
+# FILL
+filler_placement {DECAP* FILLER*}
+global_connect
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $::env(OUT_DIR)/5_route.odb
+write_def $::env(OUT_DIR)/5_route.def
+write_verilog $::env(OUT_DIR)/5_route.v

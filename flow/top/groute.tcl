@@ -1,0 +1,27 @@
+source flow/common.tcl
+read_db $::env(OUT_DIR)/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $::env(OUT_DIR)/congestion.rpt -verbose
+
+# REPAIR
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+
+# REPORTS
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+write_db $::env(OUT_DIR)/5_1_grt.odb
