@@ -1,0 +1,1150 @@
+// Top-level testbench: six bin streams, the report stream and the host on APB.
+module katla_ula_tb;
+  import ula_bench_pkg::*;
+
+  localparam int SLICES = 6;
+  localparam int APB_WAIT_LIMIT = 400;
+  localparam logic [31:0] ID_VALUE = 32'h4B554C41;
+
+  // Register offsets inside a slice's block
+  localparam int STATUS = 'h00;
+  localparam int SLOT = 'h04;
+  localparam int DROPS = 'h08;
+  localparam int ERRORS = 'h0C;
+  localparam int JOB = 'h10;
+
+  // CLOCKS AND RESETS
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  real clk_half_ns = 0.45211;
+  longint clk_edges = 0;
+
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      clk_half_ns = period_ns / 2.0;
+    end
+    forever #(clk_half_ns) clk = ~clk;
+  end
+
+  // pclk starts off the clk grid, as the two clocks are asynchronous
+  initial begin
+    #(2.3);
+    forever #(5.0) pclk = ~pclk;
+  end
+
+  always @(posedge clk) begin
+    clk_edges = clk_edges + 1;
+  end
+
+  // Stimulus changes on falling edges and outputs are sampled just ahead of each rising edge. The simulator runs
+  // nonblocking assignments in initial blocks as blocking ones, so stimulus on the rising edge would race the design.
+  event clk_sample;
+  event pclk_sample;
+
+  always @(negedge clk) begin
+    #(clk_half_ns - 0.05);
+    -> clk_sample;
+  end
+
+  always @(negedge pclk) begin
+    #(4.5);
+    -> pclk_sample;
+  end
+
+  // DESIGN
+  logic [5:0] bin_valid;
+  logic [5:0] bin_ready;
+  logic [383:0] bin_data;
+  logic [95:0] bin_tag;
+  logic res_tvalid;
+  logic res_tready = 1'b0;
+  logic [63:0] res_tdata;
+  logic res_tlast;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [15:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [3:0] apb_pstrb = '0;
+  logic [2:0] apb_pprot = '0;
+  logic apb_pready;
+  logic [31:0] apb_prdata;
+  logic apb_pslverr;
+  logic scan_en = 1'b0;
+  logic [27:0] scan_in = '0;
+  logic [27:0] scan_out;
+
+  katla_ula dut (
+    .clk (clk),
+    .rst_n (rst_n),
+    .pclk (pclk),
+    .presetn (presetn),
+    .bin_valid (bin_valid),
+    .bin_ready (bin_ready),
+    .bin_data (bin_data),
+    .bin_tag (bin_tag),
+    .res_tvalid (res_tvalid),
+    .res_tready (res_tready),
+    .res_tdata (res_tdata),
+    .res_tlast (res_tlast),
+    .apb_psel (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite (apb_pwrite),
+    .apb_paddr (apb_paddr),
+    .apb_pwdata (apb_pwdata),
+    .apb_pstrb (apb_pstrb),
+    .apb_pprot (apb_pprot),
+    .apb_pready (apb_pready),
+    .apb_prdata (apb_prdata),
+    .apb_pslverr (apb_pslverr),
+    .scan_en (scan_en),
+    .scan_in (scan_in),
+    .scan_out (scan_out)
+  );
+
+  // ERRORS AND VERDICT
+  int error_count = 0;
+  string first_error = "";
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors, the first: %s", error_count, first_error);
+    end
+    $finish;
+  endtask
+
+  task automatic error(input string message);
+    $display("ERROR at %0.3f ns (clk edge %0d): %s", $realtime, clk_edges, message);
+    if (error_count == 0) begin
+      first_error = message;
+    end
+    error_count++;
+    if (error_count >= 10) begin
+      finish_run();
+    end
+  endtask
+
+  initial begin
+    int limit_us;
+    if (!$value$plusargs("watchdog_us=%d", limit_us)) begin
+      limit_us = 1200;
+    end
+    #(limit_us * 1000.0);
+    error($sformatf("watchdog: the run is still going after %0d us", limit_us));
+    finish_run();
+  end
+
+  // APB HOST
+  // Transfers run in one engine process, fed by a queue, so that each call site stays small.
+  typedef struct {
+    bit write;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [3:0] strobes;
+    bit check;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    bit expect_error;
+    bit release_reset;
+    string what;
+  } apb_request_t;
+
+  apb_request_t apb_requests [$];
+  int apb_tickets = 0;
+  int apb_finished = 0;
+  event apb_done;
+  logic [31:0] apb_result_data [int];
+  bit apb_result_error [int];
+  bit apb_result_abandoned [int];
+
+  // A transfer starts on the falling pclk edge after its request is queued. One that asks for it releases
+  // presetn there too, so that its setup phase meets the first rising edge out of reset.
+  initial begin : apb_engine
+    apb_request_t request;
+    int waits;
+    int ticket;
+    bit abandoned;
+    logic [31:0] read_data;
+    bit slave_error;
+    ticket = 0;
+    forever begin
+      @(negedge pclk);
+      if (apb_requests.size() == 0) begin
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        continue;
+      end
+      request = apb_requests.pop_front();
+      if (request.release_reset) begin
+        presetn = 1'b1;
+      end
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = request.write;
+      apb_paddr = request.address;
+      apb_pwdata = request.write ? request.data : 32'($urandom);
+      apb_pstrb = request.write ? request.strobes : 4'b0000;
+      apb_pprot = 3'($urandom);
+      @(negedge pclk);
+      apb_penable = 1'b1;
+
+      waits = 0;
+      abandoned = 1'b0;
+      forever begin
+        @(pclk_sample);
+        if (!presetn) begin
+          abandoned = 1'b1;
+          break;
+        end
+        if (apb_pready) begin
+          break;
+        end
+        waits++;
+        if (waits > APB_WAIT_LIMIT) begin
+          error($sformatf("%s: APB access to %h never completed", request.what, request.address));
+          abandoned = 1'b1;
+          break;
+        end
+      end
+      read_data = apb_prdata;
+      slave_error = apb_pslverr;
+
+      if (!abandoned) begin
+        if (waits == 0) begin
+          error($sformatf("%s: APB access to %h completed without a wait state", request.what, request.address));
+        end
+        if (!request.write && slave_error && read_data != 32'h0) begin
+          error($sformatf("%s: read of %h gave %h with PSLVERR, not zero", request.what, request.address, read_data));
+        end
+        if (request.check && slave_error != request.expect_error) begin
+          error($sformatf("%s: %s %h gave PSLVERR %0d, expected %0d", request.what, request.write ? "write to" : "read of",
+                          request.address, slave_error, request.expect_error));
+        end else if (request.check && !request.write && (read_data & request.mask) != (request.expected & request.mask)) begin
+          error($sformatf("%s: read of %h gave %h, expected %h under mask %h", request.what, request.address, read_data,
+                          request.expected, request.mask));
+        end
+      end
+      apb_result_data[ticket] = read_data;
+      apb_result_error[ticket] = slave_error;
+      apb_result_abandoned[ticket] = abandoned;
+      ticket++;
+      apb_finished = ticket;
+      -> apb_done;
+    end
+  end
+
+  task automatic apb_call(input bit write, input logic [15:0] address, input logic [31:0] data,
+                          input logic [3:0] strobes, input bit check, input logic [31:0] expected,
+                          input logic [31:0] mask, input bit expect_error, input bit release_reset, input string what,
+                          output logic [31:0] read_data, output bit slave_error, output bit abandoned);
+    apb_request_t request;
+    int ticket;
+    request.write = write;
+    request.address = address;
+    request.data = data;
+    request.strobes = strobes;
+    request.check = check;
+    request.expected = expected;
+    request.mask = mask;
+    request.expect_error = expect_error;
+    request.release_reset = release_reset;
+    request.what = what;
+    ticket = apb_tickets;
+    apb_tickets++;
+    apb_requests.push_back(request);
+    while (apb_finished <= ticket) begin
+      @(apb_done);
+    end
+    read_data = apb_result_data[ticket];
+    slave_error = apb_result_error[ticket];
+    abandoned = apb_result_abandoned[ticket];
+    apb_result_data.delete(ticket);
+    apb_result_error.delete(ticket);
+    apb_result_abandoned.delete(ticket);
+  endtask
+
+  task automatic apb_read(input logic [15:0] address, output logic [31:0] value, output bit slave_error);
+    bit abandoned;
+    apb_call(1'b0, address, 32'h0, 4'h0, 1'b0, 32'h0, 32'h0, 1'b0, 1'b0, "read", value, slave_error, abandoned);
+  endtask
+
+  task automatic apb_write(input logic [15:0] address, input logic [31:0] value, input logic [3:0] strobes,
+                           output bit slave_error);
+    logic [31:0] unused;
+    bit abandoned;
+    apb_call(1'b1, address, value, strobes, 1'b0, 32'h0, 32'h0, 1'b0, 1'b0, "write", unused, slave_error, abandoned);
+  endtask
+
+  task automatic expect_read(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                             input bit expect_error, input string what);
+    logic [31:0] value;
+    bit slave_error;
+    bit abandoned;
+    apb_call(1'b0, address, 32'h0, 4'h0, 1'b1, expected, mask, expect_error, 1'b0, what, value, slave_error, abandoned);
+  endtask
+
+  task automatic expect_write(input logic [15:0] address, input logic [31:0] value, input logic [3:0] strobes,
+                              input bit expect_error, input string what);
+    logic [31:0] unused;
+    bit slave_error;
+    bit abandoned;
+    apb_call(1'b1, address, value, strobes, 1'b1, 32'h0, 32'h0, expect_error, 1'b0, what, unused, slave_error, abandoned);
+    if (address >= 16'h8000 && address < 16'hE000 && !address[2]) begin
+      holding_known = !slave_error && !abandoned;
+      holding_value = value;
+    end
+  endtask
+
+  // The first transfer after an APB reset, started on the edge that releases presetn.
+  task automatic release_with_read(input logic [15:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    bit slave_error;
+    bit abandoned;
+    apb_call(1'b0, address, 32'h0, 4'h0, 1'b1, expected, 32'hFFFF_FFFF, 1'b0, 1'b1, what, value, slave_error, abandoned);
+  endtask
+
+  function automatic logic [15:0] slice_register(input int slice, input int offset);
+    return 16'('h100 + 'h20 * slice + offset);
+  endfunction
+
+  function automatic logic [15:0] window(input int slice, input int space, input int word, input int half);
+    return 16'('h8000 + 'h1000 * slice + 'h800 * space + 8 * word + 4 * half);
+  endfunction
+
+  // WINDOW ACCESS
+  bit holding_known = 1'b0;
+  logic [31:0] holding_value = '0;
+
+  always @(negedge presetn) begin
+    holding_known = 1'b0;
+  end
+
+  // Half 0 is left out when the write holding register already holds the low word, which saves a third of the
+  // time to load a map with repeated words.
+  task automatic window_write(input int slice, input int space, input int word, input logic [63:0] value,
+                              input bit expect_error, input string what);
+    if (!(holding_known && holding_value == value[31:0])) begin
+      expect_write(window(slice, space, word, 0), value[31:0], 4'hF, 1'b0, what);
+    end
+    expect_write(window(slice, space, word, 1), value[63:32], 4'hF, expect_error, what);
+  endtask
+
+  task automatic expect_word(input int slice, input int space, input int word, input logic [63:0] expected,
+                             input string what);
+    for (int half = 0; half < 2; half++) begin
+      expect_read(window(slice, space, word, half), half == 0 ? expected[31:0] : expected[63:32], 32'hFFFF_FFFF, 1'b0,
+                  $sformatf("%s, slice %0d space %0d word %0d half %0d", what, slice, space, word, half));
+    end
+  endtask
+
+  task automatic load_dataset(input int index, input string name);
+    load_set(index, name);
+    if (set_users[index] < 0 || set_tag_faults[index] != 0) begin
+      error($sformatf("dataset %s: users %0d, %0d beats out of stream order", name, set_users[index],
+                      set_tag_faults[index]));
+    end
+  endtask
+
+  // The map, the equalizer and the starting corrections of every user that the map names.
+  task automatic load_slice(input int slice, input int set);
+    write_words(slice, set, 1'b1);
+  endtask
+
+  // The starting corrections again, over the ones that the solver left.
+  task automatic write_user_words(input int slice, input int set);
+    write_words(slice, set, 1'b0);
+  endtask
+
+  task automatic write_words(input int slice, input int set, input bit whole);
+    int spaces [$];
+    int words [$];
+    logic [63:0] values [$];
+    if (whole) begin
+      for (int word = 0; word < MAP_WORDS_USED; word++) begin
+        spaces.push_back(0);
+        words.push_back(word);
+        values.push_back({32'($urandom), set_map[set][word]});
+      end
+      for (int block = 0; block < RESOURCE_BLOCKS; block++) begin
+        spaces.push_back(1);
+        words.push_back(EQUALIZER_BASE + block);
+        values.push_back(set_corr[set][EQUALIZER_BASE + block]);
+      end
+    end
+    for (int user = 0; user < 64; user++) begin
+      if (set_present[set][user]) begin
+        spaces.push_back(1);
+        words.push_back(user);
+        values.push_back(set_corr[set][user]);
+        spaces.push_back(1);
+        words.push_back(IMAGE_BASE + user);
+        values.push_back(set_corr[set][IMAGE_BASE + user]);
+      end
+    end
+    for (int index = 0; index < words.size(); index++) begin
+      window_write(slice, spaces[index], words[index], values[index], 1'b0, "memory load");
+    end
+  endtask
+
+  task automatic arm_job(input int slice, input int slot);
+    expect_write(slice_register(slice, JOB), 32'(slot & 'hFFFF), 4'hF, 1'b0, $sformatf("job of slice %0d", slice));
+  endtask
+
+  task automatic expect_registers(input int slice, input logic [31:0] status, input logic [31:0] status_mask,
+                                  input logic [31:0] slot, input logic [31:0] slot_mask,
+                                  input logic [31:0] drops, input logic [31:0] errors, input string what);
+    logic [31:0] expected [4];
+    logic [31:0] mask [4];
+    string names [4];
+    expected = '{status, slot, drops, errors};
+    mask = '{status_mask, slot_mask, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+    names = '{"STATUS", "SLOT", "DROPS", "ERRORS"};
+    for (int index = 0; index < 4; index++) begin
+      expect_read(slice_register(slice, 4 * index), expected[index], mask[index], 1'b0,
+                  $sformatf("%s, %s %0d", what, names[index], slice));
+    end
+  endtask
+
+  // Polls STATUS until the masked bits match.
+  task automatic wait_status(input int slice, input logic [31:0] value, input logic [31:0] mask, input int limit_us,
+                             input string what);
+    logic [31:0] status;
+    bit slave_error;
+    realtime start;
+    start = $realtime;
+    forever begin
+      apb_read(slice_register(slice, STATUS), status, slave_error);
+      if (!slave_error && (status & mask) == (value & mask)) begin
+        break;
+      end
+      if ($realtime - start > limit_us * 1000.0) begin
+        error($sformatf("%s: STATUS %0d stayed %h, waiting for %h under mask %h", what, slice, status, value, mask));
+        break;
+      end
+    end
+  endtask
+
+  // BIN STREAMS
+  // Ring buffers rather than queues, since the simulator mishandles pop_front on an array of queues
+  localparam int STREAM_DEPTH = 16384;
+  localparam int RECORD_DEPTH = 16;
+  logic [81:0] stream_buffer [SLICES][STREAM_DEPTH];
+  int stream_head [SLICES];
+  int stream_tail [SLICES];
+  int stream_pause [SLICES];
+  logic stream_valid [SLICES];
+  logic [63:0] stream_data [SLICES];
+  logic [15:0] stream_tag [SLICES];
+  int stream_gap_percent [SLICES];
+  longint stream_accepted [SLICES];
+  longint stream_stalls [SLICES];
+  longint slot_end_edge [SLICES][RECORD_DEPTH];
+  int slot_ends [SLICES];
+
+  for (genvar n = 0; n < SLICES; n++) begin : stream_pins
+    assign bin_valid[n] = stream_valid[n];
+    assign bin_data[64*n +: 64] = stream_data[n];
+    assign bin_tag[16*n +: 16] = stream_tag[n];
+  end
+
+  // Beats are offered back to back, with random gaps where asked; an offered beat holds until taken. A pause
+  // entry keeps valid low for the cycles in its data.
+  for (genvar n = 0; n < SLICES; n++) begin : stream_drivers
+    initial begin
+      bit taken;
+      bit offer;
+      logic [81:0] entry;
+      stream_valid[n] = 1'b0;
+      stream_data[n] = '0;
+      stream_tag[n] = '0;
+      forever begin
+        @(clk_sample);
+        taken = stream_valid[n] && bin_ready[n];
+        if (stream_valid[n] && !bin_ready[n]) begin
+          stream_stalls[n] = stream_stalls[n] + 1;
+        end
+        if (taken) begin
+          entry = stream_buffer[n][stream_head[n] % STREAM_DEPTH];
+          stream_head[n] = stream_head[n] + 1;
+          stream_accepted[n] = stream_accepted[n] + 1;
+          if (entry[FLAG_SLOT_END] && slot_ends[n] < RECORD_DEPTH) begin
+            slot_end_edge[n][slot_ends[n]] = clk_edges + 1;
+            slot_ends[n] = slot_ends[n] + 1;
+          end
+        end
+
+        @(negedge clk);
+        offer = 1'b0;
+        if (stream_tail[n] != stream_head[n]) begin
+          entry = stream_buffer[n][stream_head[n] % STREAM_DEPTH];
+          if (entry[FLAG_PAUSE]) begin
+            stream_pause[n] = stream_pause[n] + 1;
+            if (stream_pause[n] >= int'(entry[31:0])) begin
+              stream_pause[n] = 0;
+              stream_head[n] = stream_head[n] + 1;
+            end
+          end else begin
+            offer = (stream_valid[n] && !taken) || $urandom_range(99) >= stream_gap_percent[n];
+          end
+        end
+        if (offer) begin
+          stream_valid[n] = 1'b1;
+          stream_data[n] = entry[63:0];
+          stream_tag[n] = entry[79:64];
+        end else begin
+          stream_valid[n] = 1'b0;
+          stream_data[n] = {$urandom, $urandom};
+          stream_tag[n] = 16'($urandom);
+        end
+      end
+    end
+  end
+
+  task automatic stream_push(input int slice, input logic [81:0] entry);
+    if (stream_tail[slice] - stream_head[slice] >= STREAM_DEPTH) begin
+      error($sformatf("stream buffer of slice %0d overflows", slice));
+    end else begin
+      stream_buffer[slice][stream_tail[slice] % STREAM_DEPTH] = entry;
+      stream_tail[slice]++;
+    end
+  endtask
+
+  // One slot of a dataset, with its data inverted where asked.
+  task automatic queue_slot(input int slice, input int set, input bit invert, input bit spare_bits);
+    logic [81:0] entry;
+    for (int index = 0; index < SLOT_BEATS; index++) begin
+      entry = {2'b00, set_beat[set][index]};
+      if (invert) begin
+        entry[63:0] = ~entry[63:0];
+      end
+
+      // Tag bits 15:13 carry no meaning, so they are filled in some slots
+      if (spare_bits) begin
+        entry[79:77] = 3'(index * 5 + 3);
+      end
+      if (index == SLOT_BEATS - 1) begin
+        entry[FLAG_SLOT_END] = 1'b1;
+      end
+      stream_push(slice, entry);
+    end
+  endtask
+
+  task automatic queue_good_slot(input int slice, input int set, input bit spare_bits);
+    queue_slot(slice, set, 1'b0, spare_bits);
+  endtask
+
+  // The first beats of a slot with one of them left out, which is a tag error.
+  task automatic queue_broken_slot(input int slice, input int set, input int count, input int missing);
+    for (int index = 0; index < count; index++) begin
+      if (index != missing) begin
+        stream_push(slice, {2'b00, set_beat[set][index]});
+      end
+    end
+  endtask
+
+  task automatic queue_pause(input int slice, input int cycles);
+    logic [81:0] entry;
+    entry = '0;
+    entry[FLAG_PAUSE] = 1'b1;
+    entry[31:0] = 32'(cycles);
+    stream_push(slice, entry);
+  endtask
+
+  task automatic wait_stream_idle(input int slice, input int limit_cycles);
+    int cycles;
+    cycles = 0;
+    while (stream_tail[slice] != stream_head[slice]) begin
+      @(negedge clk);
+      cycles++;
+      if (cycles > limit_cycles) begin
+        error($sformatf("slice %0d still had %0d beats to send after %0d cycles", slice,
+                        stream_tail[slice] - stream_head[slice], limit_cycles));
+        break;
+      end
+    end
+    repeat (4) @(negedge clk);
+  endtask
+
+  // REPORT STREAM
+  logic [63:0] expect_header [SLICES][RECORD_DEPTH];
+  int expect_set [SLICES][RECORD_DEPTH];
+  int expect_head [SLICES];
+  int expect_tail [SLICES];
+  int packets_done [SLICES];
+  int packet_order [$];
+  longint header_edge [SLICES][RECORD_DEPTH];
+  int headers [SLICES];
+  int packets_cut = 0;
+  bit packet_open = 1'b0;
+  int packet_slice = 0;
+  int packet_set = 0;
+  int packet_beat = 0;
+  int packet_length = 0;
+  logic [63:0] packet_header = '0;
+  bit header_offered = 1'b0;
+  bit offer_waiting = 1'b0;
+  logic [63:0] offer_data = '0;
+  logic offer_last = 1'b0;
+  int ready_percent = 100;
+  bit ready_hold = 1'b0;
+
+  task automatic expect_packet(input int slice, input logic [63:0] head, input int set);
+    expect_header[slice][expect_tail[slice] % RECORD_DEPTH] = head;
+    expect_set[slice][expect_tail[slice] % RECORD_DEPTH] = set;
+    expect_tail[slice]++;
+  endtask
+
+  always @(negedge clk) begin
+    res_tready = !ready_hold && ($urandom_range(99) < ready_percent);
+  end
+
+  task automatic take_beat(input logic [63:0] data, input logic last);
+    logic [63:0] expected;
+    int slice;
+    if (!packet_open) begin
+      slice = int'(data[55:53]);
+      packet_open = 1'b1;
+      packet_beat = 0;
+      packet_slice = slice;
+      packet_set = -1;
+      packet_header = data;
+      packet_length = 1 + 2 * int'(data[31:24]);
+      if (data[63:56] != 8'hA5 || slice >= SLICES) begin
+        error($sformatf("report beat %h where a header was due", data));
+      end else if (expect_tail[slice] == expect_head[slice]) begin
+        error($sformatf("unexpected report packet: %s", header_text(data)));
+      end else begin
+        packet_header = expect_header[slice][expect_head[slice] % RECORD_DEPTH];
+        packet_set = expect_set[slice][expect_head[slice] % RECORD_DEPTH];
+        expect_head[slice]++;
+        packet_length = 1 + 2 * int'(packet_header[31:24]);
+      end
+    end
+
+    if (packet_beat >= packet_length) begin
+      error($sformatf("slice %0d report runs past its %0d beats", packet_slice, packet_length));
+    end else if (packet_beat == 0) begin
+      if (data != packet_header) begin
+        error($sformatf("slice %0d header %h (%s), expected %h (%s)", packet_slice, data, header_text(data),
+                        packet_header, header_text(packet_header)));
+      end
+    end else if (packet_set >= 0) begin
+      expected = set_top_users[packet_set][packet_beat - 1];
+      if (data != expected) begin
+        error($sformatf("slice %0d (%s) slot %0d beat %0d is %h, expected %h", packet_slice, set_name[packet_set],
+                        packet_header[47:32], packet_beat, data, expected));
+      end
+    end
+
+    if (last != (packet_beat == packet_length - 1)) begin
+      error($sformatf("slice %0d report beat %0d of %0d has res_tlast %0d", packet_slice, packet_beat, packet_length,
+                      last));
+    end
+    packet_beat++;
+    if (last) begin
+      packet_open = 1'b0;
+      if (packet_slice < SLICES) begin
+        packets_done[packet_slice]++;
+      end
+      packet_order.push_back(packet_slice);
+    end
+  endtask
+
+  always @(clk_sample) begin
+    if (!rst_n) begin
+      if (packet_open) begin
+        packets_cut++;
+        packet_open = 1'b0;
+      end
+      offer_waiting = 1'b0;
+      header_offered = 1'b0;
+    end else begin
+      if (offer_waiting && !res_tvalid) begin
+        error("res_tvalid fell before its beat was taken");
+      end else if (offer_waiting && (res_tdata != offer_data || res_tlast != offer_last)) begin
+        error($sformatf("res_tdata changed from %h to %h while it waited", offer_data, res_tdata));
+      end
+
+      // Edge at which each header was first offered
+      if (res_tvalid && !packet_open && !header_offered) begin
+        header_offered = 1'b1;
+        if (int'(res_tdata[55:53]) < SLICES && headers[res_tdata[55:53]] < RECORD_DEPTH) begin
+          header_edge[res_tdata[55:53]][headers[res_tdata[55:53]]] = clk_edges;
+          headers[res_tdata[55:53]]++;
+        end
+      end
+
+      if (res_tvalid && res_tready) begin
+        take_beat(res_tdata, res_tlast);
+        header_offered = 1'b0;
+      end
+      offer_waiting = res_tvalid && !res_tready;
+      offer_data = res_tdata;
+      offer_last = res_tlast;
+    end
+  end
+
+  task automatic wait_packets(input int slice, input int count, input int limit_cycles, input string what);
+    int cycles;
+    cycles = 0;
+    while (packets_done[slice] < count) begin
+      @(negedge clk);
+      cycles++;
+      if (cycles > limit_cycles) begin
+        error($sformatf("%s: slice %0d sent %0d reports, expected %0d within %0d cycles", what, slice,
+                        packets_done[slice], count, limit_cycles));
+        break;
+      end
+    end
+  endtask
+
+  task automatic expect_reports_done(input string what);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (expect_tail[slice] != expect_head[slice]) begin
+        error($sformatf("%s: slice %0d never sent the report %s", what, slice,
+                        header_text(expect_header[slice][expect_head[slice] % RECORD_DEPTH])));
+      end
+    end
+    if (packet_open) begin
+      error($sformatf("%s: a report of slice %0d is still open", what, packet_slice));
+    end
+  endtask
+
+  // RESET WINDOWS
+  // No port may take a transfer from the first edge of its reset until two edges after release.
+  // Each count says what the last rising edge saw: 0 the reset pin low, N the Nth edge after release.
+  int core_edges_out = 100;
+  int apb_edges_out = 100;
+
+  always @(clk_sample) begin
+    if (core_edges_out <= 2 && clk_edges > 2) begin
+      if (bin_ready != 6'b0) begin
+        error($sformatf("bin_ready is %b while the core is in reset", bin_ready));
+      end
+      if (res_tvalid) begin
+        error("res_tvalid is high while the core is in reset");
+      end
+    end
+    core_edges_out = !rst_n ? 0 : (core_edges_out < 100 ? core_edges_out + 1 : 100);
+  end
+
+  always @(pclk_sample) begin
+    if (apb_edges_out <= 2 && $realtime > 20.0 && apb_pready) begin
+      error("apb_pready is high while the APB block is in reset");
+    end
+    apb_edges_out = !presetn ? 0 : (apb_edges_out < 100 ? apb_edges_out + 1 : 100);
+  end
+
+  // Both resets from power-up, each released on its own clock.
+  task automatic reset_both();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (4) @(negedge pclk);
+    presetn = 1'b1;
+    repeat (20) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (10) @(negedge clk);
+  endtask
+
+  task automatic check_after_reset();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      expect_registers(slice, 32'h0, 32'h0000_001F, 32'h0000_FFFF, 32'h0000_FFFF, 32'h0, 32'h0, "after reset");
+      expect_read(slice_register(slice, JOB), 32'h0, 32'h0001_0000, 1'b0, $sformatf("after reset, JOB %0d", slice));
+    end
+    if (bin_ready != 6'b111111) begin
+      error($sformatf("bin_ready is %b after reset, with every bin store free", bin_ready));
+    end
+  endtask
+
+  // SCENARIOS
+  // Host traffic through a core reset. ID always answers; CORE and the core registers follow the reset.
+  realtime core_reset_at = 1.0e12;
+  realtime core_release_at = 1.0e12;
+  bit traffic_on = 1'b0;
+  bit traffic_done = 1'b0;
+  int traffic_refused = 0;
+
+  task automatic apb_traffic();
+    logic [31:0] value;
+    bit slave_error;
+    realtime start;
+    bit in_reset;
+    bit out_of_reset;
+    while (traffic_on) begin
+      apb_read(16'h0000, value, slave_error);
+      if (slave_error || value != ID_VALUE) begin
+        error($sformatf("ID read gave %h, PSLVERR %0d, during core reset traffic", value, slave_error));
+      end
+
+      start = $realtime;
+      apb_read(16'h0004, value, slave_error);
+      in_reset = start > core_reset_at + 60.0 && $realtime < core_release_at;
+      out_of_reset = $realtime < core_reset_at || start > core_release_at + 200.0;
+      if (slave_error || (in_reset && value != 32'h0) || (out_of_reset && value != 32'h1)) begin
+        error($sformatf("CORE read gave %h, PSLVERR %0d (core in reset %0d)", value, slave_error, in_reset));
+      end
+
+      start = $realtime;
+      apb_read(slice_register(0, SLOT), value, slave_error);
+      in_reset = start > core_reset_at + 60.0 && $realtime < core_release_at;
+      out_of_reset = $realtime < core_reset_at || start > core_release_at + 200.0;
+      if (in_reset && (!slave_error || value != 32'h0)) begin
+        error($sformatf("SLOT read during core reset gave %h, PSLVERR %0d", value, slave_error));
+      end
+      if (out_of_reset && slave_error) begin
+        error("SLOT read outside core reset gave PSLVERR");
+      end
+      if (in_reset) begin
+        traffic_refused++;
+      end
+
+      start = $realtime;
+      apb_write(window(4, 1, 201, 1), 32'h5555_AAAA, 4'hF, slave_error);
+      in_reset = start > core_reset_at + 60.0 && $realtime < core_release_at;
+      if (in_reset && !slave_error) begin
+        error("window write during core reset completed without PSLVERR");
+      end
+    end
+    traffic_done = 1'b1;
+  endtask
+
+  // The APB block's own rules: ID and CORE, refused accesses, strobes and the window halves.
+  task automatic check_registers();
+    expect_read(16'h0000, ID_VALUE, 32'hFFFF_FFFF, 1'b0, "ID");
+    expect_read(16'h0003, ID_VALUE, 32'hFFFF_FFFF, 1'b0, "ID with address bits 1:0 set");
+    expect_read(16'h0004, 32'h1, 32'hFFFF_FFFF, 1'b0, "CORE");
+    expect_write(16'h0000, 32'h0, 4'hF, 1'b1, "write to ID");
+    expect_write(16'h0004, 32'h0, 4'hF, 1'b1, "write to CORE");
+    expect_write(slice_register(3, STATUS), 32'hFFFF_FFFF, 4'hF, 1'b1, "write to STATUS");
+    expect_write(slice_register(3, SLOT), 32'hFFFF_FFFF, 4'hF, 1'b1, "write to SLOT");
+    expect_write(slice_register(3, DROPS), 32'hFFFF_FFFF, 4'hF, 1'b1, "write to DROPS");
+    expect_write(slice_register(3, ERRORS), 32'hFFFF_FFFF, 4'hF, 1'b1, "write to ERRORS");
+    expect_read(16'h0000, ID_VALUE, 32'hFFFF_FFFF, 1'b0, "ID after a refused write");
+    expect_read(slice_register(3, SLOT), 32'h0000_0001, 32'hFFFF_FFFF, 1'b0, "SLOT after a refused write");
+    expect_read(slice_register(3, DROPS), 32'h0, 32'hFFFF_FFFF, 1'b0, "DROPS after a refused write");
+    expect_read(16'h0008, 32'h0, 32'hFFFF_FFFF, 1'b1, "unmapped 0x0008");
+    expect_read(16'h00FC, 32'h0, 32'hFFFF_FFFF, 1'b1, "unmapped 0x00FC");
+    expect_read(16'h0114, 32'h0, 32'hFFFF_FFFF, 1'b1, "unmapped 0x0114");
+    expect_read(16'h01C0, 32'h0, 32'hFFFF_FFFF, 1'b1, "STATUS of slice 6");
+    expect_read(16'h01F0, 32'h0, 32'hFFFF_FFFF, 1'b1, "JOB of slice 7");
+    expect_read(16'h0400, 32'h0, 32'hFFFF_FFFF, 1'b1, "unmapped 0x0400");
+    expect_read(16'h7FFC, 32'h0, 32'hFFFF_FFFF, 1'b1, "unmapped 0x7FFC");
+    expect_read(16'hE000, 32'h0, 32'hFFFF_FFFF, 1'b1, "window of slice 6");
+    expect_write(16'hF804, 32'h0, 4'hF, 1'b1, "window of slice 7");
+    expect_write(16'h01F0, 32'h0000_0001, 4'hF, 1'b1, "JOB of slice 7");
+    expect_write(16'h0010, 32'h0, 4'hF, 1'b1, "unmapped write 0x0010");
+
+    // Byte strobes other than all ones change nothing
+    expect_write(slice_register(1, JOB), 32'h0000_0003, 4'b0111, 1'b1, "JOB write with pstrb 0111");
+    expect_read(slice_register(1, JOB), 32'h0, 32'h0001_0000, 1'b0, "JOB after a refused write");
+    window_write(0, 1, 180, 64'h0123_4567_89AB_CDEF, 1'b0, "window test word");
+    expect_write(window(0, 1, 180, 0), 32'h5555_5555, 4'b1110, 1'b1, "half 0 with pstrb 1110");
+    expect_write(window(0, 1, 180, 1), 32'hAAAA_AAAA, 4'b0001, 1'b1, "half 1 with pstrb 0001");
+    expect_word(0, 1, 180, 64'h0123_4567_89AB_CDEF, "word after refused strobes");
+
+    // Window halves and the holding registers
+    expect_read(window(0, 1, 180, 1), 32'h0123_4567, 32'hFFFF_FFFF, 1'b0, "high half again");
+    expect_read(window(5, 0, 3, 1), 32'h0123_4567, 32'hFFFF_FFFF, 1'b0, "high half from another window address");
+    expect_write(window(1, 1, 181, 0), 32'h3333_4444, 4'hF, 1'b0, "half 0");
+    expect_write(window(1, 1, 181, 1), 32'h1111_2222, 4'hF, 1'b0, "half 1");
+    expect_write(window(1, 1, 182, 1), 32'h5555_6666, 4'hF, 1'b0, "half 1 alone");
+    expect_word(1, 1, 181, 64'h1111_2222_3333_4444, "two halves");
+    expect_word(1, 1, 182, 64'h5555_6666_3333_4444, "half 1 from the kept holding register");
+    window_write(1, 0, 240, 64'hFFFF_FFFF_FFFF_FFFF, 1'b0, "map test word");
+    expect_word(1, 0, 240, 64'h0000_0000_FFFF_FFFF, "map keeps bits 31:0");
+  endtask
+
+  // Six slices with a dataset each, loaded one after another. Each slice's second slot is offered while it
+  // analyzes the first, and on slices 1 and 4 a third slot behind it is dropped. The second slots are analyzed
+  // with the reports held until every slice has results; then a core reset cuts the last report, and the
+  // jobs, the APB resets and the kept memories are checked around it.
+  task automatic run_workload();
+    string names [SLICES];
+    int order [SLICES];
+    bit drops [SLICES];
+    int slice;
+    longint worst;
+    longint cycles;
+    longint accepted;
+    realtime power_from;
+    realtime power_to;
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit slave_error;
+    bit abandoned;
+    logic [63:0] beat_a;
+    logic [63:0] beat_b;
+
+    names = '{"workload", "image_one_user", "image_timing_frequency", "channel_image", "empty",
+              "one_symbol_user"};
+    order = '{3, 4, 5, 0, 1, 2};
+    drops = '{1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0};
+    for (int index = 0; index < SLICES; index++) begin
+      load_dataset(index, names[index]);
+    end
+    reset_both();
+    check_after_reset();
+    ready_percent = 85;
+    stream_gap_percent[1] = 10;
+    stream_gap_percent[4] = 10;
+
+    // FIRST SLOT
+    // The pause lets the analysis start before the second slot arrives, so that its first beats meet it.
+    for (int index = 0; index < SLICES; index++) begin
+      slice = order[index];
+      load_slice(slice, slice);
+      arm_job(slice, 0);
+      expect_packet(slice, header(slice, 0, 0, 0, set_users[slice], 0), slice);
+      queue_good_slot(slice, slice, 1'b0);
+      queue_pause(slice, 3000);
+      queue_good_slot(slice, slice, 1'b1);
+      if (drops[slice]) begin
+        queue_slot(slice, slice, 1'b1, 1'b0);
+      end
+    end
+    wait_status(2, 32'h0000_0004, 32'h0000_0004, 40, "first analysis of slice 2");
+    if (!stream_valid[2] && bin_ready[2]) begin
+      error("bin_ready of slice 2 is high while the slice analyzes");
+    end
+
+    // SECOND SLOT
+    // Prepared while slice 2 analyzes its first slot. Slice 3 starts, so it finishes first, and the reports are
+    // held from the moment every first report is out.
+    for (int index = 0; index < SLICES - 1; index++) begin
+      slice = order[index];
+      wait_packets(slice, 1, 100000, "first slot");
+      write_user_words(slice, slice);
+      expect_packet(slice, header(slice, 0, 0, 1, set_users[slice], int'(drops[slice])), slice);
+    end
+    check_registers();
+    wait_packets(2, 1, 100000, "first slot");
+    ready_hold = 1'b1;
+    power_from = $realtime;
+    arm_job(3, 1);
+    wait_status(3, 32'h0000_0004, 32'h0000_0004, 20, "analysis of the second slot");
+    window_write(3, 1, EQUALIZER_BASE + 2, 64'h0, 1'b1, "equalizer write during analysis");
+    expect_read(window(3, 0, 4, 0), 32'h0, 32'hFFFF_FFFF, 1'b1, "map read during analysis");
+    write_user_words(2, 2);
+    expect_packet(2, header(2, 0, 0, 1, set_users[2], 0), 2);
+    repeat (1000) @(negedge clk);
+    for (int index = 1; index < SLICES; index++) begin
+      arm_job(order[index], 1);
+    end
+    for (int index = 0; index < SLICES; index++) begin
+      wait_status(index, 32'h0000_0008, 32'h0000_001F, 100, "results of the second slot");
+    end
+    for (int index = 0; index < SLICES; index++) begin
+      expect_registers(index, 32'h0000_0008, 32'h0000_001F, {16'd1, drops[index] ? 16'd2 : 16'd1}, 32'hFFFF_FFFF,
+                       32'(drops[index]), 32'h0, "reports held back");
+      expect_write(window(index, 1, EQUALIZER_BASE + 3, 1), 32'h0, 4'hF, 1'b1, "window write with results pending");
+    end
+    expect_read(window(2, 1, EQUALIZER_BASE, 0), 32'h0, 32'hFFFF_FFFF, 1'b1, "window read with results pending");
+
+    // Slice 3 took the output stage first, and round robin from slice 4 serves the rest. Slice 2 comes last,
+    // and a core reset cuts its report while slice 4 is part way into a slot and the host keeps polling.
+    ready_percent = 30;
+    ready_hold = 1'b0;
+    for (int index = 0; index < SLICES - 1; index++) begin
+      wait_packets(order[index], 2, 20000, "second slot");
+    end
+    power_to = $realtime;
+    for (int index = 0; index < SLICES - 1; index++) begin
+      if (packet_order.size() < 2 * SLICES - 1 || packet_order[SLICES + index] != order[index]) begin
+        error($sformatf("second slot reports came in the order %p, expected slices 3, 4, 5, 0, 1, 2", packet_order));
+        break;
+      end
+    end
+    queue_good_slot(4, 4, 1'b0);
+    while (!(packet_open && packet_slice == 2 && packet_beat >= 2)) begin
+      @(negedge clk);
+    end
+    ready_hold = 1'b1;
+    traffic_on = 1'b1;
+    fork
+      apb_traffic();
+    join_none
+    while (stream_accepted[4] < 3 * SLOT_BEATS + 500) begin
+      @(negedge clk);
+    end
+
+    // CORE RESET
+    // The first beat of slice 2's next slot waits at the port for the release.
+    #(0.1);
+    rst_n = 1'b0;
+    core_reset_at = $realtime;
+    repeat (400) @(negedge clk);
+    queue_good_slot(2, 2, 1'b0);
+    repeat (400) @(negedge clk);
+    rst_n = 1'b1;
+    core_release_at = $realtime;
+    ready_hold = 1'b0;
+    ready_percent = 100;
+    if (packets_cut != 1 || packets_done[2] != 1) begin
+      error($sformatf("the core reset cut %0d reports and slice 2 ended %0d, expected one cut and one whole",
+                      packets_cut, packets_done[2]));
+    end
+    repeat (400) @(negedge clk);
+    traffic_on = 1'b0;
+    while (!traffic_done) begin
+      @(negedge clk);
+    end
+    if (traffic_refused == 0) begin
+      error("no core register read fell inside the core reset");
+    end
+
+    // Slice 4 finds its next slot start after the cut slot's remaining beats. Meanwhile the memories are read
+    // back, as the core reset keeps them: the final corrections as reported, and the words that refused accesses
+    // left alone.
+    queue_good_slot(4, 4, 1'b0);
+    for (int user = 0; user < set_users[5]; user++) begin
+      beat_a = set_top_users[5][2 * user];
+      beat_b = set_top_users[5][2 * user + 1];
+      expect_word(5, 1, int'(beat_a[63:58]), rotation_word(beat_a, beat_b), "final rotation word");
+      expect_word(5, 1, IMAGE_BASE + int'(beat_a[63:58]), image_word(beat_a, beat_b), "final image word");
+    end
+    expect_word(3, 1, EQUALIZER_BASE + 2, set_corr[3][EQUALIZER_BASE + 2], "equalizer word after a refused write");
+    expect_word(3, 0, 4, {32'h0, set_map[3][4]}, "map word");
+    for (int index = 0; index < SLICES; index++) begin
+      expect_word(index, 1, EQUALIZER_BASE + 3, set_corr[index][EQUALIZER_BASE + 3],
+                  "equalizer word after a refused write");
+    end
+    wait_stream_idle(2, 20000);
+    expect_registers(2, 32'h0000_0002, 32'hFFFF_001F, 32'h0000_0000, 32'h0000_FFFF, 32'h0, 32'h0,
+                     "slice 2 after core reset");
+
+    // JOBS
+    // Slice 2 holds slot 0: a job for slot 65535 is missed, one for slot 9 releases it, then a slot with a tag
+    // error follows.
+    expect_packet(2, header(2, 0, 1, 65535, 0, 0), 2);
+    arm_job(2, 65535);
+    wait_packets(2, 2, 20000, "missed job");
+    arm_job(2, 9);
+    wait_status(2, 32'h0000_0010, 32'h0000_001F, 20, "release of slot 0");
+    queue_broken_slot(2, 2, 800, 700);
+
+    // APB RESETS
+    // The first cuts a JOB write in flight; the holding registers it clears were loaded before.
+    window_write(5, 1, 185, 64'hDEAD_BEEF_0123_4567, 1'b0, "test word");
+    expect_read(window(5, 1, 185, 0), 32'h0123_4567, 32'hFFFF_FFFF, 1'b0, "test word low half");
+    expect_write(window(5, 1, 186, 0), 32'h89AB_CDEF, 4'hF, 1'b0, "write holding register");
+    fork
+      begin
+        apb_call(1'b1, slice_register(5, JOB), 32'h0000_0007, 4'hF, 1'b0, 32'h0, 32'h0, 1'b0, 1'b0, "cut JOB write",
+                 unused, slave_error, abandoned);
+        if (!abandoned) begin
+          error("the JOB write completed although presetn fell during it");
+        end
+      end
+      begin
+        while (!(apb_psel && apb_penable && apb_paddr == slice_register(5, JOB))) begin
+          @(pclk_sample);
+        end
+        @(negedge pclk);
+        #(0.3);
+        presetn = 1'b0;
+      end
+    join
+    repeat (6) @(negedge pclk);
+    release_with_read(16'h0000, ID_VALUE, "ID read on the first edge after presetn");
+    expect_read(window(5, 1, 185, 1), 32'h0, 32'hFFFF_FFFF, 1'b0, "read holding register after presetn");
+    apb_read(slice_register(5, JOB), value, slave_error);
+    if (slave_error || !(value[16] == 1'b0 || value[16:0] == 17'h1_0007)) begin
+      error($sformatf("JOB 5 reads %h after a cut write of slot 7", value));
+    end
+    expect_write(window(5, 1, 186, 1), 32'h1357_2468, 4'hF, 1'b0, "half 1 after presetn");
+    expect_word(5, 1, 186, 64'h1357_2468_0000_0000, "word written from a cleared holding register");
+    wait_stream_idle(2, 20000);
+    expect_registers(2, 32'h0000_0010, 32'h0000_001F, 32'h0009_0001, 32'hFFFF_FFFF, 32'h0001_0000, 32'h0001_0001,
+                     "jobs and a tag error");
+    wait_stream_idle(4, 20000);
+    expect_registers(4, 32'h0000_0002, 32'hFFFF_001F, 32'h0000_0000, 32'h0000_FFFF, 32'h0, 32'h0,
+                     "slice 4 after core reset");
+
+    // The second spans a report and a capture, and cuts a STATUS read in flight. Slice 4's missed-job report
+    // waits for res_tready until presetn is low.
+    ready_hold = 1'b1;
+    expect_packet(4, header(4, 0, 1, 65534, 0, 0), 4);
+    arm_job(4, 65534);
+    fork
+      begin
+        apb_call(1'b0, slice_register(4, STATUS), 32'h0, 4'h0, 1'b0, 32'h0, 32'h0, 1'b0, 1'b0, "cut STATUS read",
+                 unused, slave_error, abandoned);
+        if (!abandoned) begin
+          error("the STATUS read completed although presetn fell during it");
+        end
+      end
+      begin
+        while (!(apb_psel && apb_penable && apb_paddr == slice_register(4, STATUS))) begin
+          @(pclk_sample);
+        end
+        repeat (2) @(negedge pclk);
+        #(0.3);
+        presetn = 1'b0;
+      end
+    join
+    ready_hold = 1'b0;
+    accepted = stream_accepted[0];
+    queue_good_slot(0, 0, 1'b1);
+    wait_packets(4, 3, 2000, "missed-job report during APB reset");
+    while (stream_accepted[0] < accepted + 1000) begin
+      @(negedge clk);
+    end
+    release_with_read(slice_register(4, SLOT), 32'hFFFE_0000, "SLOT read on the first edge after presetn");
+    expect_registers(4, 32'h0000_0002, 32'hFFFF_001F, 32'hFFFE_0000, 32'hFFFF_FFFF, 32'h0, 32'h0001_0000,
+                     "slice 4 after APB reset");
+    expect_registers(0, 32'h0000_0001, 32'h0000_001F, 32'h0000_0000, 32'h0000_FFFF, 32'h0, 32'h0,
+                     "slice 0 capturing through the APB reset");
+    expect_reports_done("workload");
+
+    // Header arrival bounds the time to done from above, by the collector's few cycles
+    worst = 0;
+    for (int index = 0; index < SLICES; index++) begin
+      if (headers[index] > 0 && slot_ends[index] > 0) begin
+        cycles = header_edge[index][0] - slot_end_edge[index][0];
+        $display("slice %0d: %0d cycles from the last beat of the first slot to its report header", index, cycles);
+        if (cycles > worst) begin
+          worst = cycles;
+        end
+      end else begin
+        error($sformatf("slice %0d was not timed", index));
+      end
+    end
+    $display("FIGURE analysis_cycles %0d", worst);
+    $display("FIGURE power_from_ns %0.0f", power_from);
+    $display("FIGURE power_to_ns %0.0f", power_to);
+  endtask
+
+  // MAIN
+  initial begin
+    string test;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      stream_gap_percent[slice] = 0;
+      stream_head[slice] = 0;
+      stream_pause[slice] = 0;
+      stream_tail[slice] = 0;
+      slot_ends[slice] = 0;
+      expect_head[slice] = 0;
+      expect_tail[slice] = 0;
+      headers[slice] = 0;
+      stream_accepted[slice] = 0;
+      stream_stalls[slice] = 0;
+      packets_done[slice] = 0;
+    end
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    $display("test %s", test);
+    case (test)
+      "workload": run_workload();
+      default: error($sformatf("no test named %s", test));
+    endcase
+    repeat (20) @(negedge clk);
+    finish_run();
+  end
+
+endmodule
