@@ -8,14 +8,18 @@ include tools/tools.mk
 include tools/equiv.mk
 include tools/sim.mk
 -include flow/layout.mk
+-include scripts/checks.mk
 
 .PHONY: kit synth-slice synth-top check-kit check-kit-selftest model-test bench test FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := test
 
-# The test command: the model, the checks' own self-tests, the benches, the
-# flow at full size as far as it goes, and the checks of its results.
-test: model-test kit check-kit-selftest bench layout-top check-kit check-kit-placed check-floorplan-selftest check-floorplan early
+# The test command: the model, the checks' own self-tests, the benches with
+# their mutants, the flow at full size through detailed routing and its ECO
+# at both levels, and the checks of its results.
+test: model-test kit check-kit-selftest check-floorplan-selftest bench \
+	check-kit check-kit-placed check-floorplan early check-route \
+	equiv equiv-selftest scan-shift scan-shift-selftest reset-sim reset-sim-selftest
 
 model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
@@ -77,7 +81,7 @@ build/katla_ula/synth.sha: build/kit/approved_cells.txt build/ula_slice/ula_slic
 
 # SIGN-OFF
 bench:
-	signoff run signoff/ula_slice.toml --only lock,design,bench
-	signoff run signoff/katla_ula.toml --only lock,design,bench
+	signoff run signoff/ula_slice.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ula_slice_bench
+	signoff run signoff/katla_ula.toml --only lock,design,bench,mutants -j 6 --out build/signoff/katla_ula_bench
 
 FORCE:

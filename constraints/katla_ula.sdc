@@ -35,9 +35,15 @@ set_timing_derate -late 1.05 -net_delay
 if {$timing_mode eq "shift"} {
     # Shift mode holds the scan enable high.
     set_case_analysis 1 [get_ports scan_en]
-} else {
+} elseif {$timing_mode eq "func"} {
     # Functional mode holds the scan enable low.
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # The layout flow (mode layout) times both at the functional clock with
+    # the scan enable free, so that hold repair also pads the shift paths.
+    # The enable itself only has to settle within a shift cycle, so its
+    # setup is not timed at the functional clock.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # PORT DRIVERS AND LOADS

@@ -96,6 +96,10 @@ Capture rules, per slice:
 - ``bin_ready`` is low while the slice analyzes (at most 36,000 cycles), while
   the core is in reset, and while the slice's capture buffer has two or fewer
   free entries.
+- At the top, each stream passes a two-entry skid buffer that registers the
+  west ports, so ``bin_ready[n]`` falls once that buffer is full. Up to two
+  beats are taken after the slice stops taking beats, and they wait in the
+  skid buffer until the slice takes them again, in order and unchanged.
 
 Results (east), AXI4-Stream
 ---------------------------

@@ -2,7 +2,8 @@
 # The tree builder would put the SRAMs on a tree of their own, clocked well
 # ahead of the flops and costing hold buffers. Their clock pins are taken off
 # the clock before the tree is built and hung on the nearest leaf net of the
-# register tree after it.
+# register tree after it, each through a buffer of its own: an SRAM clock pin
+# loads a leaf enough to slow the clock edge at its 24 flops past 60 ps.
 proc detach_macro_clocks {} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -21,6 +22,7 @@ proc detach_macro_clocks {} {
 
 proc attach_macro_clocks {detached} {
   set block [ord::get_db_block]
+  set ::macro_clock_count 0
   foreach pair $detached {
     lassign $pair inst root
     set pin [$inst findITerm clk]
@@ -53,7 +55,15 @@ proc attach_macro_clocks {detached} {
     if {$best eq ""} {
       set best $root
     }
-    $pin connect $best
-    puts "macro clock: [$inst getName] on [$best getName], [ord::dbu_to_microns $best_distance] um away"
+    set name "clock_macro_[incr ::macro_clock_count]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    puts "macro clock: [$inst getName] through $name on [$best getName], [ord::dbu_to_microns $best_distance] um away"
   }
 }

@@ -13,6 +13,8 @@ COMMON_FLOW := flow/common.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 SLICE_LAYOUT_ENV = LEF_FILES="$(TECH_LEF) $(KIT_LEFS) $(SRAM_LEFS)" \
 	LIB_FILES="$(KIT_SLOW_LIBS) $(SRAM_LIBS)" \
 	SDC_FILE=constraints/ula_slice.sdc OUT_DIR=build/ula_slice LAYOUT_THREADS=$(LAYOUT_THREADS)
+# Stages from the clock tree on repair hold at the fast corner too.
+SLICE_FAST = FAST_LIB_FILES="$(KIT_FAST_LIBS) $(SRAM_LIBS)"
 SLICE_UTILIZATION := 0.62
 SLICE_DENSITY := 0.72
 SLICE_SETTINGS := --text "utilization $(SLICE_UTILIZATION) density $(SLICE_DENSITY)"
@@ -20,11 +22,12 @@ SLICE_SETTINGS := --text "utilization $(SLICE_UTILIZATION) density $(SLICE_DENSI
 TOP_LAYOUT_ENV = LEF_FILES="$(TECH_LEF) $(KIT_LEFS) build/ula_slice/ula_slice.lef" \
 	LIB_FILES="$(KIT_SLOW_LIBS) build/ula_slice/ula_slice_slow.lib" \
 	SDC_FILE=constraints/katla_ula.sdc OUT_DIR=build/katla_ula LAYOUT_THREADS=$(LAYOUT_THREADS)
+TOP_FAST = FAST_LIB_FILES="$(KIT_FAST_LIBS) build/ula_slice/ula_slice_fast.lib"
 SLICE_CHANNEL := 10
 TOP_DENSITY := 0.60
 TOP_SETTINGS := --text "channel $(SLICE_CHANNEL) density $(TOP_DENSITY)"
 
-.PHONY: layout-slice route-slice layout-top route-top views-slice check-floorplan check-floorplan-selftest check-kit-placed early pictures
+.PHONY: layout-slice route-slice layout-top route-top check-route views-slice check-floorplan check-floorplan-selftest check-kit-placed early pictures
 
 layout-slice: build/ula_slice/3_place.odb
 route-slice: build/ula_slice/final.gds
@@ -49,19 +52,19 @@ build/ula_slice/place.sha: build/ula_slice/2_floorplan.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(SLICE_SETTINGS) build/ula_slice/2_floorplan.odb flow/slice/place.tcl
 
 build/ula_slice/4_cts.odb: build/ula_slice/cts.sha
-	$(SLICE_LAYOUT_ENV) $(call layout_step,flow/slice/cts.tcl,build/ula_slice/4_cts.log)
+	$(SLICE_LAYOUT_ENV) $(SLICE_FAST) $(call layout_step,flow/slice/cts.tcl,build/ula_slice/4_cts.log)
 
 build/ula_slice/cts.sha: build/ula_slice/3_place.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ build/ula_slice/3_place.odb flow/slice/cts.tcl flow/clock_pins.tcl
 
 build/ula_slice/5_1_grt.odb: build/ula_slice/grt.sha
-	$(SLICE_LAYOUT_ENV) $(call layout_step,flow/slice/groute.tcl,build/ula_slice/5_1_grt.log)
+	$(SLICE_LAYOUT_ENV) $(SLICE_FAST) $(call layout_step,flow/slice/groute.tcl,build/ula_slice/5_1_grt.log)
 
 build/ula_slice/grt.sha: build/ula_slice/4_cts.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ build/ula_slice/4_cts.odb flow/slice/groute.tcl
 
 build/ula_slice/5_route.odb: build/ula_slice/route.sha
-	$(SLICE_LAYOUT_ENV) $(call layout_step,flow/slice/droute.tcl,build/ula_slice/5_2_route.log)
+	$(SLICE_LAYOUT_ENV) $(SLICE_FAST) $(call layout_step,flow/slice/droute.tcl,build/ula_slice/5_2_route.log)
 
 build/ula_slice/route.sha: build/ula_slice/5_1_grt.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ build/ula_slice/5_1_grt.odb flow/slice/droute.tcl
@@ -74,15 +77,23 @@ build/ula_slice/ula_slice.lef: build/ula_slice/views.sha
 	$(SLICE_LAYOUT_ENV) LIB_FILES="$(KIT_FAST_LIBS) $(SRAM_LIBS)" VIEW_CORNER=fast \
 		$(call layout_step,flow/slice/abstract.tcl,build/ula_slice/views_fast.log)
 
-build/ula_slice/views.sha: build/ula_slice/5_route.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ build/ula_slice/5_route.odb flow/slice/abstract.tcl constraints/ula_slice.sdc
+build/ula_slice/views.sha: build/ula_slice/6_eco.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ build/ula_slice/6_eco.odb flow/slice/abstract.tcl constraints/ula_slice.sdc
+
+# ECO
+# The last setup and hold misses on the extracted wires are mended on the
+# routed database, which then is the level's final layout.
+build/ula_slice/6_eco.odb: build/ula_slice/eco.sha
+	$(SLICE_LAYOUT_ENV) $(SLICE_FAST) TOP_LAYER=M6 $(call layout_step,flow/eco.tcl,build/ula_slice/6_eco.log)
+
+build/ula_slice/eco.sha: build/ula_slice/5_route.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ build/ula_slice/5_route.odb flow/eco.tcl
 
 # FINAL FILES
-# The routed database is the slice's final layout, streamed to GDS with the
-# standard cells' own layouts.
-build/ula_slice/final.gds: build/ula_slice/5_route.odb
-	cp build/ula_slice/5_route.def build/ula_slice/final.def
-	cp build/ula_slice/5_route.v build/ula_slice/final.v
+# The final layout is streamed to GDS with the standard cells' own layouts.
+build/ula_slice/final.gds: build/ula_slice/6_eco.odb
+	cp build/ula_slice/6_eco.def build/ula_slice/final.def
+	cp build/ula_slice/6_eco.v build/ula_slice/final.v
 	KLAYOUT_TECH=$(PLATFORM)/KLayout/asap7.lyt LEF_FILES="$(TECH_LEF) $(KIT_LEFS) $(SRAM_LEFS)" \
 		DEF_FILE=build/ula_slice/final.def GDS_FILES="$(CELL_GDS)" GDS_FILE=$@ $(KLAYOUT_PYTHON) flow/gds.py
 
@@ -104,26 +115,32 @@ build/katla_ula/place.sha: build/katla_ula/2_floorplan.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(TOP_SETTINGS) build/katla_ula/2_floorplan.odb flow/top/place.tcl
 
 build/katla_ula/4_cts.odb: build/katla_ula/cts.sha
-	$(TOP_LAYOUT_ENV) $(call layout_step,flow/top/cts.tcl,build/katla_ula/4_cts.log)
+	$(TOP_LAYOUT_ENV) $(TOP_FAST) $(call layout_step,flow/top/cts.tcl,build/katla_ula/4_cts.log)
 
 build/katla_ula/cts.sha: build/katla_ula/3_place.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ build/katla_ula/3_place.odb flow/top/cts.tcl
 
 build/katla_ula/5_1_grt.odb: build/katla_ula/grt.sha
-	$(TOP_LAYOUT_ENV) $(call layout_step,flow/top/groute.tcl,build/katla_ula/5_1_grt.log)
+	$(TOP_LAYOUT_ENV) $(TOP_FAST) $(call layout_step,flow/top/groute.tcl,build/katla_ula/5_1_grt.log)
 
 build/katla_ula/grt.sha: build/katla_ula/4_cts.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ build/katla_ula/4_cts.odb flow/top/groute.tcl
 
 build/katla_ula/5_route.odb: build/katla_ula/route.sha
-	$(TOP_LAYOUT_ENV) $(call layout_step,flow/top/droute.tcl,build/katla_ula/5_2_route.log)
+	$(TOP_LAYOUT_ENV) $(TOP_FAST) $(call layout_step,flow/top/droute.tcl,build/katla_ula/5_2_route.log)
 
 build/katla_ula/route.sha: build/katla_ula/5_1_grt.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ build/katla_ula/5_1_grt.odb flow/top/droute.tcl
 
-build/katla_ula/final.gds: build/katla_ula/5_route.odb build/ula_slice/final.gds
-	cp build/katla_ula/5_route.def build/katla_ula/final.def
-	cp build/katla_ula/5_route.v build/katla_ula/final.v
+build/katla_ula/6_eco.odb: build/katla_ula/eco.sha
+	$(TOP_LAYOUT_ENV) $(TOP_FAST) TOP_LAYER=M7 $(call layout_step,flow/eco.tcl,build/katla_ula/6_eco.log)
+
+build/katla_ula/eco.sha: build/katla_ula/5_route.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ build/katla_ula/5_route.odb flow/eco.tcl
+
+build/katla_ula/final.gds: build/katla_ula/6_eco.odb build/ula_slice/final.gds
+	cp build/katla_ula/6_eco.def build/katla_ula/final.def
+	cp build/katla_ula/6_eco.v build/katla_ula/final.v
 	KLAYOUT_TECH=$(PLATFORM)/KLayout/asap7.lyt LEF_FILES="$(TECH_LEF) $(KIT_LEFS) build/ula_slice/ula_slice.lef" \
 		DEF_FILE=build/katla_ula/final.def GDS_FILES="$(CELL_GDS) build/ula_slice/final.gds" GDS_FILE=$@ $(KLAYOUT_PYTHON) flow/gds.py
 
@@ -143,8 +160,8 @@ check-floorplan: build/ula_slice/3_place.odb build/katla_ula/3_place.odb
 		$(PYTHON) scripts/own_check.py floorplan_top_placed -- openroad -exit scripts/check_floorplan.tcl
 
 early: build/ula_slice/3_place.odb build/katla_ula/3_place.odb
-	signoff run signoff/ula_slice.toml --early build/ula_slice/3_place.def
-	signoff run signoff/katla_ula.toml --early build/katla_ula/3_place.def
+	signoff run signoff/ula_slice.toml --early build/ula_slice/3_place.def --out build/signoff/ula_slice_early
+	signoff run signoff/katla_ula.toml --early build/katla_ula/3_place.def --out build/signoff/katla_ula_early
 
 # The check must refuse a slice floorplan with a bank turned the wrong way.
 check-floorplan-selftest: build/ula_slice/2_floorplan.odb
@@ -167,3 +184,18 @@ pictures: build/ula_slice/3_place.odb build/katla_ula/3_place.odb
 check-kit-placed: build/ula_slice/3_place.odb build/katla_ula/3_place.odb
 	$(PYTHON) scripts/own_check.py cells_slice_placed -- $(PYTHON) kit/check_cells.py --approved build/kit/approved_cells.txt build/ula_slice/3_place.def
 	$(PYTHON) scripts/own_check.py cells_top_placed -- $(PYTHON) kit/check_cells.py --approved build/kit/approved_cells.txt build/katla_ula/3_place.def
+
+# ROUTED LEVELS
+# Every macro legal, every supply pin connected, every net routed, no router
+# violation left, and no negative slack at SS on the extracted wires.
+SLICE_ROUTE_CHECK = LEVEL=ula_slice DEF_FILE=build/ula_slice/6_eco.def DRC_REPORT=build/ula_slice/6_eco_drc.rpt \
+	LEF_FILES="$(TECH_LEF) $(KIT_LEFS) $(SRAM_LEFS)" LIB_FILES="$(KIT_SLOW_LIBS) $(SRAM_LIBS)" SDC_FILE=constraints/ula_slice.sdc
+TOP_ROUTE_CHECK = LEVEL=katla_ula DEF_FILE=build/katla_ula/6_eco.def DRC_REPORT=build/katla_ula/6_eco_drc.rpt \
+	LEF_FILES="$(TECH_LEF) $(KIT_LEFS) build/ula_slice/ula_slice.lef" LIB_FILES="$(KIT_SLOW_LIBS) build/ula_slice/ula_slice_slow.lib" \
+	SDC_FILE=constraints/katla_ula.sdc
+
+check-route: build/ula_slice/6_eco.odb build/katla_ula/6_eco.odb
+	$(SLICE_ROUTE_CHECK) CHECK=route $(PYTHON) scripts/own_check.py route_slice -- openroad -exit scripts/check_route.tcl
+	$(SLICE_ROUTE_CHECK) CHECK=slack $(PYTHON) scripts/own_check.py slack_slice -- openroad -exit scripts/check_route.tcl
+	$(TOP_ROUTE_CHECK) CHECK=route $(PYTHON) scripts/own_check.py route_top -- openroad -exit scripts/check_route.tcl
+	$(TOP_ROUTE_CHECK) CHECK=slack $(PYTHON) scripts/own_check.py slack_top -- openroad -exit scripts/check_route.tcl

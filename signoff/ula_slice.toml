@@ -55,3 +55,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["bin_tag[13]", "bin_tag[14]", "bin_tag[15]"]
+reason = "the interface ignores tag bits 15:13"

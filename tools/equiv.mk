@@ -1,6 +1,6 @@
 # EQUIVALENCE
 # The last netlist of the flow, build/<level>/$(EQUIV_STAGE).v, comes with the database of that stage.
-EQUIV_STAGE := 3_place
+EQUIV_STAGE := 6_eco
 
 .PHONY: equiv equiv-selftest
 

@@ -1,6 +1,8 @@
 source flow/common.tcl
 source flow/clock_pins.tcl
 read_db $::env(OUT_DIR)/3_place.odb
+# Scan enable free, so that hold repair covers the shift paths too.
+set ::SIGNOFF_MODE layout
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal M2-M6 -clock M4-M6
 

@@ -1,6 +1,8 @@
 source flow/common.tcl
 read_db $::env(OUT_DIR)/5_1_grt.odb
 set ::clock_tree_built 1
+# Scan enable free, so that hold repair covers the shift paths too.
+set ::SIGNOFF_MODE layout
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal M2-M6 -clock M4-M6
 

@@ -1,6 +1,8 @@
 source flow/common.tcl
 read_db $::env(OUT_DIR)/4_cts.odb
 set ::clock_tree_built 1
+# Scan enable free, so that hold repair covers the shift paths too.
+set ::SIGNOFF_MODE layout
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal M2-M6 -clock M4-M6
 
@@ -10,7 +12,7 @@ global_route -congestion_report_file $::env(OUT_DIR)/congestion.rpt -verbose
 # REPAIR
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose

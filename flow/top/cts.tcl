@@ -1,5 +1,7 @@
 source flow/common.tcl
 read_db $::env(OUT_DIR)/3_place.odb
+# Scan enable free, so that hold repair covers the shift paths too.
+set ::SIGNOFF_MODE layout
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]

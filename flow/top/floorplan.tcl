@@ -65,6 +65,9 @@ puts [format "keep-out: centre %.3f %.3f um" $keepout_x $keepout_y]
 # ROWS
 # Cells belong in the band only, so the rows beside the slices and in the
 # column channels are removed, and the band's rows are cut at the keep-out.
+# Two rows stay free along each row of slices, so no cell abuts a slice.
+set band_bottom [expr {$band_bottom + 0.54}]
+set band_top [expr {$upper_y - 0.54}]
 set site_width [ord::microns_to_dbu 0.054]
 lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
 foreach row [$block getRows] {
