@@ -6,7 +6,7 @@ and worked from the requirements and the plan alone. Each finding below was
 shown by a concrete failing case, and the plan was changed before the RTL was
 written. A second reading of the plan added S1 and S2. The last column names
 the bench run or layout run that covers the finding (bench runs are the
-``+test=`` names of the two testbenches).
+``+test=`` names of the two testbenches, layout runs those of runs/).
 
 .. list-table::
    :header-rows: 1
@@ -21,84 +21,84 @@ the bench run or layout run that covers the finding (bench runs are the
      - Image taken at ``611 - i``. Every bin met its image's neighbour, the image fit averaged to zero and a -26 dBc image left 5% EVM.
      - serious
      - Image at ``612 - i``. A lane reads words ``w`` and ``152 - w`` and keeps ``153 - w`` from its previous step. Bin 0 has none.
-     - model test of the image index; bench ``image_one_user``
+     - model test of the image index at ``611 - i``; slice bench ``images`` (dataset ``image_one_user``)
    * - O2
      - Image removed after rotation against an unrotated mirror. With 65 ns of timing error one coefficient cancels about 2% of the image power.
      - serious
      - The image is removed with the source owner's coefficient and angle ``2(phi_A + s f_A)`` before the bin's own rotation.
-     - bench ``image_timing_frequency``
+     - slice bench ``images`` (dataset ``image_timing_frequency``)
    * - O3
      - Image coefficient keyed to the bin's own user. Users A and C imaging onto an ideal user B left B at 5% EVM.
      - serious
      - The mirror's owner is looked up, its coefficient applied, and the image products credited to its own accumulator set and sums word.
-     - bench ``image_three_users``
+     - slice bench ``images`` (dataset ``image_three_users``)
    * - O4
      - Window writes during a report overwrote fitted corrections before the last slice's report was read.
      - moderate
      - Capture, analysis and results tracked apart. Window accesses are refused with PSLVERR while a slice analyzes or has results pending.
-     - bench ``window_during_report``
+     - slice bench ``jobs``; top bench ``workload`` (window accesses during analysis and with results pending)
    * - O5
      - Two beats in flight when ready falls landed on symbol 0 of the slot under analysis.
      - moderate
      - Four-beat capture buffer, ready falls at two free entries, store written only when free.
-     - bench ``first_beats_after_analysis``
+     - slice bench ``faults`` (a slot offered while ``bin_ready`` is low is captured whole); top bench ``workload``
    * - L1
      - ``res_tready`` low for 0.51 ms. Slot N+2 overwrote the held slot N+1 without notice.
      - serious
      - A slot arriving while one is held is dropped to the next slot start and counted.
-     - bench ``backpressure``
+     - slice bench ``backpressure``
    * - L2
      - Window writes accepted after analysis replaced fitted values before the collector read them.
      - serious
      - As O4. ``cfg_`` and ``rpt_`` never meet on the corrections memory.
-     - bench ``window_during_report``
+     - as O4
    * - L3
      - One lost, doubled or swapped beat shifted every later word, and a count-based check then shifted all later slots.
      - serious
      - Words addressed from the tag. A tag error abandons the slot and capture resynchronizes at the next slot start.
-     - bench ``capture_faults``
+     - slice bench ``faults``
    * - L4
      - A slice with no users sent no beat to carry ``tlast``, and a reset mid-report merged two packets.
      - moderate
      - A header beat on every report. A core reset cuts the packet, and the header's user count exposes it.
-     - bench ``empty_and_cut_report``
+     - slice bench ``special`` (empty map) and ``reset`` (reset mid-report); top bench ``workload``
    * - L5
      - A user with one data symbol gave a zero denominator and a full-scale frequency step. Unused users fed stale sums to the divider.
      - moderate
      - Minimum denominators hold the parameter and flag it. Only touched users are solved and reported. ``REF = 0`` gives a defined code.
-     - bench ``degenerate_users``
+     - slice bench ``special`` (random memory start)
    * - B1
      - One-stage complex multiply: 943 ps estimated against 877 ps available in LVT.
      - serious
      - Each complex multiply in two stages, tree then adder. Latency stays 13.
-     - placed slow-corner timing of the slice (runs/)
+     - runs S1 to S3 (placed slow-corner timing of the slice)
    * - B2
      - West-fed clock trunk put the west skid registers 235 ps from the others, against 45 ps.
      - serious
      - Clock root at the band's centre, balanced branches, every top register at one latency matching the slices' insertion delay.
-     - port skew at SS and FF in the first whole sign-off run (not run yet)
+     - top clock tree, run T2; port skew at SS and FF in the top's whole sign-off
    * - B3
      - East macro column 177.6 um tall against 172.8 um, covering the pin edge.
      - moderate
      - 256x32 beside the 256x64, column top about 145 um from the far edge.
-     - floorplan check (macro placement, pin sides)
+     - floorplan check (east column top 136.0 um from the far edge, pin sides)
    * - B4
      - 5,976 flops at 0.364 um2 left no room at 62%.
      - moderate
      - Cells sized at about 8,800 um2 a slice, outline from the first synthesis.
-     - floorplan check (starting utilization)
+     - floorplan check (starting utilization 62.36%, run S3)
    * - B5
      - Top IR share of 1.7% too small for one feed point a bump.
      - moderate
      - Limits split 0.5% slice and 2.0% top; bumps fed as the strap segments under 16 um pads.
-     - ``signoff`` ir at both levels (not run yet)
+     - ``signoff`` ir at both levels (slice: 0.82% in S5, grid made denser for S6)
    * - S1
      - Image removal ignored the channel. A on RBs 49 and 50, B on RBs 0 and 1, channel 1 and j: the needed coefficient flips sign between RBs, the fit averages to zero and B keeps 5% EVM.
      - serious
      - Bin and mirror are equalized with their own resource blocks' coefficients first, then the image is removed and the bin rotated. A fourth corrections read a resource block.
-     - bench ``channel_image``
+     - slice bench ``images`` (dataset ``channel_image``)
    * - S2
      - A job armed after an idle period analyzed slot 0's bins with slot 1000's map, and the report looked plausible.
      - serious
      - Every slot start is numbered. A job names its slot, an older held slot is released, and a job whose slot has passed is reported as missed.
-     - bench ``jobs``
+     - slice bench ``jobs`` (release, missed jobs, the wrap at 32,768)

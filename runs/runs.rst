@@ -3,9 +3,10 @@ Runs
 
 Each row is one run of the flow at full size from a committed state. Slack
 is at SS 0.63 V 100 C with 5% OCV and 27 ps (setup) or 8 ps (hold) of
-uncertainty, on placement estimates with ideal clocks until the clock-tree
-stage runs. Overflow and DRC counts need global and detailed routing, which
-have not run yet.
+uncertainty: on placement estimates with ideal clocks up to placement, and
+from the project's routed check (scripts/check_route.tcl, extracted wires,
+SS only) once routed. Overflow is global routing's at its end, DRC the
+router's count at its end. Cell area leaves out taps, fill and decap.
 
 .. list-table::
    :header-rows: 1
@@ -65,3 +66,58 @@ have not run yet.
      - not run
      - 308,450 with slices
      - top-placement.rst
+   * - S4
+     - ``ula_slice``
+     - 28d9b14
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - 0
+     - 82
+     - not read
+     - slice-route.rst
+   * - S5
+     - ``ula_slice``
+     - cc52ec6
+     - detailed route, sign-off
+     - +2.3 (sign-off, SS)
+     - 0
+     - -13.2 (sign-off, FF)
+     - 0
+     - 0
+     - not read
+     - slice-route.rst
+   * - S6
+     - ``ula_slice``
+     - be0e88c
+     - ECO, sign-off
+     - +3.8
+     - 0
+     - +24.3
+     - 0
+     - 0
+     - 15,450
+     - slice-route.rst
+   * - T2
+     - ``katla_ula``
+     - cc52ec6
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - 0
+     - 132
+     - not read
+     - top-route.rst
+   * - T3
+     - ``katla_ula``
+     - be0e88c
+     - ECO, sign-off
+     - +7.0
+     - 0
+     - +29.6
+     - 0
+     - 0
+     - 2,614 of its own
+     - top-route.rst

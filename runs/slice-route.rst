@@ -1,0 +1,71 @@
+Slice routing and first sign-off, runs S4 to S6
+===============================================
+
+S4 was the first detailed route of the slice. Global routing ended with no
+overflow (18.7% of the tracks used), and the router stopped with 82
+violations that no longer fell:
+
+::
+
+   74  Min Area       M4  x 247.33, y 95 to 125 (the map's pins)
+    5  Metal Spacing  M4  x 41.5, 81.95, 122.4, 162.8, full bank height
+    3  end-of-line    M5  near the map
+
+The map's pins faced the corrections memory at 0.1 um, so the router could
+reach them only with stubs too short for M4's minimum area, and the banks
+placed back to back put their M4 supply bars 96 nm apart. For S5 the
+corrections memory was mirrored to share a pin channel with the map, and
+back-to-back banks got 0.54 um between them. S5 routed with no violation
+in about a minute.
+
+The first whole sign-off ran on S5 (43 minutes). Lock, design, bench,
+coverage, mutants, gate simulation, size, equivalence, RTL, crossings,
+placement, macros, grid, routing, power, electrical, parasitics, corners,
+SDC, constraints, exceptions, DRC and LVS passed. It failed on:
+
+::
+
+   fail unread_input: bin_tag[13], bin_tag[14], bin_tag[15]
+   fail drop/VDD: 0.81614 % (at most 0.5), 5.71 mV at clkbuf_leaf_433_clk
+   fail drop/VSS: 0.97571 % (at most 0.5), 6.83 mV at clkbuf_leaf_433_clk
+   fail hold/func/FF: -0.013245 ns, u_bin_store.write_ce[1] to u_bank1/we_in; 68 of 27975 endpoints
+   fail slew/func/TT: 115.01 ps (at most 60), u_solver.mul_carry_q[32]/CLK; 264 of 13158 pins
+
+The causes and the fixes that went into S6:
+
+- The tag bits 15:13 are ignored by the interface, so they are listed as
+  allowed unread inputs.
+- The flow repaired hold at SS alone, and the SRAMs need their hold at FF.
+  From the clock tree on, the flow now loads both corners. It also leaves
+  the scan enable free in its own mode, because with the enable held low
+  the repair did not see the shift paths.
+- Each SRAM clock pin had joined a leaf net of the register tree directly,
+  and its pin loaded the leaf enough to slow the edge at the leaf's 24 flops
+  (13 leaves, 264 pins). Each SRAM now hangs on its leaf through a buffer.
+- The grid used the kit's pitch of 5.4 um on M5 and M6 and 10.8 um on M7.
+  The slice's share of the drop is 0.5%, so those pitches were halved.
+- The ECO stage now mends the last setup and hold misses on the extracted
+  wires, with 10 ps of margin each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S5
+     - S6
+   * - Setup WNS at SS, routed check
+     - not read
+     - +3.8 ps
+   * - Hold WNS at SS, routed check
+     - not read
+     - +24.3 ps
+   * - Hold WNS at FF, sign-off
+     - -13.2 ps
+     - in the second sign-off run
+   * - Router violations
+     - 0
+     - 0
+
+The second whole sign-off of S6 (with ``--record``) had not finished when
+this record was written; its result is in runs/signoff.csv and in the
+README's table once committed.
