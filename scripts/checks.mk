@@ -9,7 +9,8 @@ build/katla_ula/final.spef: build/katla_ula/final.gds flow/extract.tcl
 
 # FLAT TIMING
 # Both levels' routed netlists and parasitics, timed as one design at each
-# corner against the top's constraints.
+# corner against the top's constraints. A corner takes ten to thirteen minutes
+# and 11 GB, so the two can run side by side with make -j2 FLAT_THREADS=2.
 FLAT_THREADS ?= 4
 FLAT_INPUTS := build/ula_slice/final.gds build/katla_ula/final.gds build/ula_slice/final.spef build/katla_ula/final.spef
 FLAT_ENV = SLICE_NETLIST=build/ula_slice/final.v TOP_NETLIST=build/katla_ula/final.v \
