@@ -56,7 +56,8 @@
       "+test=faults",
       "+test=backpressure",
       "+test=jobs",
-      "+test=reset"
+      "+test=reset",
+      "+test=saturation"
     ]
   },
   "spec": "doc/spec.rst",

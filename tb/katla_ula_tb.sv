@@ -4,6 +4,7 @@ module katla_ula_tb;
 
   localparam int SLICES = 6;
   localparam int APB_WAIT_LIMIT = 400;
+  localparam int LATE_WORDS = 24;            // at most 3.2 us of window writes, against 3.9 us for a slot
   localparam logic [31:0] ID_VALUE = 32'h4B554C41;
 
   // Register offsets inside a slice's block
@@ -350,45 +351,48 @@ module katla_ula_tb;
     end
   endtask
 
-  // The map, the equalizer and the starting corrections of every user that the map names.
-  task automatic load_slice(input int slice, input int set);
-    write_words(slice, set, 1'b1);
-  endtask
+  typedef struct {
+    int space;
+    int word;
+    logic [63:0] value;
+  } window_word_t;
 
-  // The starting corrections again, over the ones that the solver left.
-  task automatic write_user_words(input int slice, input int set);
-    write_words(slice, set, 1'b0);
-  endtask
+  typedef window_word_t window_list_t [$];
 
-  task automatic write_words(input int slice, input int set, input bit whole);
-    int spaces [$];
-    int words [$];
-    logic [63:0] values [$];
+  // The map, the equalizer and the starting corrections of every user that the map names, or the starting
+  // corrections alone. They are sorted by low half so that each low half is sent once, because the APB writes
+  // take most of the run.
+  function automatic window_list_t slice_words(input int set, input bit whole);
+    window_list_t words;
     if (whole) begin
       for (int word = 0; word < MAP_WORDS_USED; word++) begin
-        spaces.push_back(0);
-        words.push_back(word);
-        values.push_back({32'($urandom), set_map[set][word]});
+        words.push_back('{0, word, {32'($urandom), set_map[set][word]}});
       end
       for (int block = 0; block < RESOURCE_BLOCKS; block++) begin
-        spaces.push_back(1);
-        words.push_back(EQUALIZER_BASE + block);
-        values.push_back(set_corr[set][EQUALIZER_BASE + block]);
+        words.push_back('{1, EQUALIZER_BASE + block, set_corr[set][EQUALIZER_BASE + block]});
       end
     end
     for (int user = 0; user < 64; user++) begin
       if (set_present[set][user]) begin
-        spaces.push_back(1);
-        words.push_back(user);
-        values.push_back(set_corr[set][user]);
-        spaces.push_back(1);
-        words.push_back(IMAGE_BASE + user);
-        values.push_back(set_corr[set][IMAGE_BASE + user]);
+        words.push_back('{1, user, set_corr[set][user]});
+        words.push_back('{1, IMAGE_BASE + user, set_corr[set][IMAGE_BASE + user]});
       end
     end
-    for (int index = 0; index < words.size(); index++) begin
-      window_write(slice, spaces[index], words[index], values[index], 1'b0, "memory load");
+    words.sort() with (item.value[31:0]);
+    return words;
+  endfunction
+
+  task automatic write_words(input int slice, input window_list_t words, input int first, input int last);
+    for (int index = first; index < last; index++) begin
+      window_write(slice, words[index].space, words[index].word, words[index].value, 1'b0, "memory load");
     end
+  endtask
+
+  // The starting corrections again, over the ones that the solver left.
+  task automatic write_user_words(input int slice, input int set);
+    window_list_t words;
+    words = slice_words(set, 1'b0);
+    write_words(slice, words, 0, words.size());
   endtask
 
   task automatic arm_job(input int slice, input int slot);
@@ -538,8 +542,8 @@ module katla_ula_tb;
     queue_slot(slice, set, 1'b0, spare_bits);
   endtask
 
-  // The first beats of a slot with one of them left out, which is a tag error.
-  task automatic queue_broken_slot(input int slice, input int set, input int count, input int missing);
+  // The first beats of a slot, with one of them left out where asked.
+  task automatic queue_partial_slot(input int slice, input int set, input int count, input int missing);
     for (int index = 0; index < count; index++) begin
       if (index != missing) begin
         stream_push(slice, {2'b00, set_beat[set][index]});
@@ -761,6 +765,39 @@ module katla_ula_tb;
     end
   endtask
 
+  // SKID BUFFER
+  // A stream takes at most two beats after its slice stops taking them, and fills its skid buffer when beats
+  // wait. A STATUS read that finds the slice analyzing bounds the beats taken before the read began. The slot
+  // before the analysis is the stream's first, so the count starts at SLOT_BEATS.
+  bit skid_watched = 1'b0;
+
+  task automatic watch_skid(input int slice);
+    longint taken;
+    longint most;
+    logic [31:0] status;
+    bit slave_error;
+    most = 0;
+    forever begin
+      taken = stream_accepted[slice] - SLOT_BEATS;
+      apb_read(slice_register(slice, STATUS), status, slave_error);
+      if (slave_error || !status[2]) begin
+        break;
+      end
+      if (taken > 2) begin
+        error($sformatf("stream %0d took %0d beats while its slice analyzes, more than its skid buffer holds", slice,
+                        taken));
+        break;
+      end
+      most = taken > most ? taken : most;
+      repeat (1000) @(negedge clk);
+    end
+    if (most != 2) begin
+      error($sformatf("stream %0d took %0d beats while its slice analyzed with beats waiting, expected two", slice,
+                      most));
+    end
+    skid_watched = 1'b1;
+  endtask
+
   // SCENARIOS
   // Host traffic through a core reset. ID always answers; CORE and the core registers follow the reset.
   realtime core_reset_at = 1.0e12;
@@ -868,6 +905,7 @@ module katla_ula_tb;
     int order [SLICES];
     bit drops [SLICES];
     int slice;
+    window_list_t words;
     longint worst;
     longint cycles;
     longint accepted;
@@ -894,10 +932,12 @@ module katla_ula_tb;
     stream_gap_percent[4] = 10;
 
     // FIRST SLOT
-    // The pause lets the analysis start before the second slot arrives, so that its first beats meet it.
+    // Each slot streams in while the last words of its slice are written, and must end after them. The pause lets
+    // the analysis start before the second slot arrives, so that its first beats meet it.
     for (int index = 0; index < SLICES; index++) begin
       slice = order[index];
-      load_slice(slice, slice);
+      words = slice_words(slice, 1'b1);
+      write_words(slice, words, 0, words.size() - LATE_WORDS);
       arm_job(slice, 0);
       expect_packet(slice, header(slice, 0, 0, 0, set_users[slice], 0), slice);
       queue_good_slot(slice, slice, 1'b0);
@@ -906,11 +946,15 @@ module katla_ula_tb;
       if (drops[slice]) begin
         queue_slot(slice, slice, 1'b1, 1'b0);
       end
+      write_words(slice, words, words.size() - LATE_WORDS, words.size());
+      if (slot_ends[slice] != 0) begin
+        error($sformatf("the first slot of slice %0d ended before its memories were loaded", slice));
+      end
     end
     wait_status(2, 32'h0000_0004, 32'h0000_0004, 40, "first analysis of slice 2");
-    if (!stream_valid[2] && bin_ready[2]) begin
-      error("bin_ready of slice 2 is high while the slice analyzes");
-    end
+    fork
+      watch_skid(2);
+    join_none
 
     // SECOND SLOT
     // Prepared while slice 2 analyzes its first slot. Slice 3 starts, so it finishes first, and the reports are
@@ -923,30 +967,31 @@ module katla_ula_tb;
     end
     check_registers();
     wait_packets(2, 1, 100000, "first slot");
+    wait (skid_watched);
     ready_hold = 1'b1;
     power_from = $realtime;
-    arm_job(3, 1);
-    wait_status(3, 32'h0000_0004, 32'h0000_0004, 20, "analysis of the second slot");
-    window_write(3, 1, EQUALIZER_BASE + 2, 64'h0, 1'b1, "equalizer write during analysis");
-    expect_read(window(3, 0, 4, 0), 32'h0, 32'hFFFF_FFFF, 1'b1, "map read during analysis");
     write_user_words(2, 2);
     expect_packet(2, header(2, 0, 0, 1, set_users[2], 0), 2);
-    repeat (1000) @(negedge clk);
-    for (int index = 1; index < SLICES; index++) begin
+    arm_job(3, 1);
+    wait_status(3, 32'h0000_0004, 32'h0000_0004, 20, "analysis of the second slot");
+    repeat (300) @(negedge clk);
+    for (int index = SLICES - 1; index > 0; index--) begin
       arm_job(order[index], 1);
     end
+    window_write(3, 1, EQUALIZER_BASE + 2, 64'h0, 1'b1, "equalizer write during analysis");
+    expect_read(window(3, 0, 4, 0), 32'h0, 32'hFFFF_FFFF, 1'b1, "map read during analysis");
     for (int index = 0; index < SLICES; index++) begin
-      wait_status(index, 32'h0000_0008, 32'h0000_001F, 100, "results of the second slot");
-    end
-    for (int index = 0; index < SLICES; index++) begin
-      expect_registers(index, 32'h0000_0008, 32'h0000_001F, {16'd1, drops[index] ? 16'd2 : 16'd1}, 32'hFFFF_FFFF,
-                       32'(drops[index]), 32'h0, "reports held back");
-      expect_write(window(index, 1, EQUALIZER_BASE + 3, 1), 32'h0, 4'hF, 1'b1, "window write with results pending");
+      slice = order[index];
+      wait_status(slice, 32'h0000_0008, 32'h0000_001F, 100, "results of the second slot");
+      expect_registers(slice, 32'h0000_0008, 32'h0000_001F, {16'd1, drops[slice] ? 16'd2 : 16'd1}, 32'hFFFF_FFFF,
+                       32'(drops[slice]), 32'h0, "reports held back");
+      expect_write(window(slice, 1, EQUALIZER_BASE + 3, 1), 32'h0, 4'hF, 1'b1, "window write with results pending");
     end
     expect_read(window(2, 1, EQUALIZER_BASE, 0), 32'h0, 32'hFFFF_FFFF, 1'b1, "window read with results pending");
 
     // Slice 3 took the output stage first, and round robin from slice 4 serves the rest. Slice 2 comes last,
-    // and a core reset cuts its report while slice 4 is part way into a slot and the host keeps polling.
+    // and a core reset cuts its report before the last beat while slice 4 is part way into a slot and the host
+    // keeps polling. res_tready is dropped at once, since its own process may already have run on this edge.
     ready_percent = 30;
     ready_hold = 1'b0;
     for (int index = 0; index < SLICES - 1; index++) begin
@@ -959,11 +1004,12 @@ module katla_ula_tb;
         break;
       end
     end
-    queue_good_slot(4, 4, 1'b0);
-    while (!(packet_open && packet_slice == 2 && packet_beat >= 2)) begin
+    queue_partial_slot(4, 4, 1000, -1);
+    while (!(packet_open && packet_slice == 2 && packet_beat >= packet_length - 1)) begin
       @(negedge clk);
     end
     ready_hold = 1'b1;
+    res_tready = 1'b0;
     traffic_on = 1'b1;
     fork
       apb_traffic();
@@ -1025,7 +1071,7 @@ module katla_ula_tb;
     wait_packets(2, 2, 20000, "missed job");
     arm_job(2, 9);
     wait_status(2, 32'h0000_0010, 32'h0000_001F, 20, "release of slot 0");
-    queue_broken_slot(2, 2, 800, 700);
+    queue_partial_slot(2, 2, 800, 700);
 
     // APB RESETS
     // The first cuts a JOB write in flight; the holding registers it clears were loaded before.

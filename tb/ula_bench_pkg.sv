@@ -90,6 +90,84 @@ package ula_bench_pkg;
     return users;
   endfunction
 
+  task automatic copy_set(input int from, input int to);
+    set_name[to] = set_name[from];
+    set_users[to] = set_users[from];
+    set_map[to] = set_map[from];
+    set_corr[to] = set_corr[from];
+    set_beat[to] = set_beat[from];
+    set_slice_users[to] = set_slice_users[from];
+    set_top_users[to] = set_top_users[from];
+    set_present[to] = set_present[from];
+    set_tag_faults[to] = set_tag_faults[from];
+  endtask
+
+  // USER RENAMING
+  // A user's number only keys its words and orders the report, so a renamed dataset has the same results. The
+  // new number must be free in the map.
+  task automatic rename_user(input int index, input int from, input int to);
+    logic [31:0] word;
+    for (int address = 0; address < MAP_WORDS_USED; address++) begin
+      word = set_map[index][address];
+      for (int entry = 0; entry < 3; entry++) begin
+        if (word[10*entry +: 6] == 6'(from)) begin
+          word[10*entry +: 6] = 6'(to);
+        end
+      end
+      set_map[index][address] = word;
+    end
+    set_corr[index][to] = set_corr[index][from];
+    set_corr[index][IMAGE_BASE + to] = set_corr[index][IMAGE_BASE + from];
+    set_present[index] = map_users(index);
+    set_name[index] = $sformatf("%s with user %0d as %0d", set_name[index], from, to);
+    rename_in_report(index, 1'b0, from, to);
+    rename_in_report(index, 1'b1, from, to);
+  endtask
+
+  // Renames a user in its beat A and puts the users back in ascending order.
+  task automatic rename_in_report(input int index, input bit top, input int from, input int to);
+    logic [63:0] beats [256];
+    logic [63:0] moved [4];
+    int size;
+    int place;
+    size = top ? 2 : 4;
+    beats = set_slice_users[index];
+    if (top) begin
+      for (int beat = 0; beat < 128; beat++) begin
+        beats[beat] = set_top_users[index][beat];
+      end
+    end
+
+    for (int user = 0; user < set_users[index]; user++) begin
+      if (beats[size * user][63:58] == 6'(from)) begin
+        beats[size * user][63:58] = 6'(to);
+      end
+    end
+    for (int user = 1; user < set_users[index]; user++) begin
+      for (int beat = 0; beat < size; beat++) begin
+        moved[beat] = beats[size * user + beat];
+      end
+      place = user;
+      while (place > 0 && beats[size * (place - 1)][63:58] > moved[0][63:58]) begin
+        for (int beat = 0; beat < size; beat++) begin
+          beats[size * place + beat] = beats[size * (place - 1) + beat];
+        end
+        place--;
+      end
+      for (int beat = 0; beat < size; beat++) begin
+        beats[size * place + beat] = moved[beat];
+      end
+    end
+
+    if (top) begin
+      for (int beat = 0; beat < 128; beat++) begin
+        set_top_users[index][beat] = beats[beat];
+      end
+    end else begin
+      set_slice_users[index] = beats;
+    end
+  endtask
+
   // Tag of a beat in stream order.
   function automatic logic [15:0] beat_tag(input int symbol, input int beat);
     logic [15:0] tag;

@@ -488,6 +488,10 @@ module ula_slice_tb;
   int ready_percent = 100;
   bit ready_hold = 1'b0;
 
+  // A report whose user beats are kept rather than checked, to be compared with a later one
+  localparam int RECORD_SET = -2;
+  logic [63:0] recorded [$];
+
   task automatic expect_packet(input logic [63:0] head, input int set);
     expect_header.push_back(head);
     expect_set.push_back(set);
@@ -521,6 +525,8 @@ module ula_slice_tb;
         error($sformatf("header %h (%s), expected %h (%s)", data, header_text(data), packet_header,
                         header_text(packet_header)));
       end
+    end else if (packet_set == RECORD_SET) begin
+      recorded.push_back(data);
     end else if (packet_set >= 0) begin
       expected = set_slice_users[packet_set][packet_beat - 1];
       if (data != expected) begin
@@ -669,39 +675,119 @@ module ula_slice_tb;
     $display("FIGURE analysis_cycles %0d", worst);
   endtask
 
-  // The image cases one after another, each on its own map.
+  // The image cases one after another, each on its own map. User 21 of the last is renamed 4, so that image
+  // owners 4 and 20 differ in address bit 4 of the image sums alone.
   task automatic run_images();
     string names [4];
     names = '{"image_one_user", "image_three_users", "image_timing_frequency", "channel_image"};
     for (int set = 0; set < 4; set++) begin
       load_dataset(set, names[set]);
     end
+    rename_user(3, 21, 4);
     reset_slice();
     ready_percent = 60;
     stream_gap_percent = 5;
     for (int set = 0; set < 4; set++) begin
       load_slice(set);
-      analyze(set, set, 1'b0, 0, set[0], names[set]);
+      analyze(set, set, 1'b0, 0, set[0], set_name[set]);
       expect_final_words(set, set_users[set]);
     end
     expect_reports_done("images");
   endtask
 
-  // Held flags, a user with kind 0 only and an empty map, from random memory contents.
+  // LAST BLOCK USER
+  // One user on resource block 50 of symbol 13 alone, with zero bins there. Zero bins leave every correction at
+  // its start value and slice to the first grid point, so the report follows from doc/spec.rst (Arithmetic,
+  // Solver) without a model. The user's only flush of the EVM pass is the last flush of the pass, and the report
+  // must still count it.
+  task automatic make_last_block_set(input int index, input int from, input int user, input int kind);
+    logic [15:0] phi;
+    logic [15:0] tau;
+    logic [15:0] frequency;
+    logic [15:0] real_part;
+    logic [15:0] imag_part;
+    logic [63:0] power;
+    phi = 16'h2A5C;
+    tau = 16'hFFF3;
+    frequency = 16'h0107;
+    real_part = 16'h0B21;
+    imag_part = 16'hF6D0;
+
+    copy_set(from, index);
+    for (int address = 0; address < MAP_WORDS_USED; address++) begin
+      set_map[index][address] = '0;
+    end
+    set_map[index][17 * 13 + 16][29:20] = {1'b0, 3'(kind), 6'(user)};
+    for (int beat = 300; beat < SYMBOL_BEATS; beat++) begin
+      set_beat[index][13 * SYMBOL_BEATS + beat][63:0] = '0;
+    end
+    set_corr[index][user] = {16'h0, frequency, tau, phi};
+    set_corr[index][IMAGE_BASE + user] = {frequency, phi, imag_part, real_part};
+    set_present[index] = map_users(index);
+    set_users[index] = 1;
+    set_name[index] = "last block user";
+
+    // Frequency held (one symbol) and coefficient kept (no image bins). Each of the 12 bins adds 2 * 4^(14-k) to
+    // both powers.
+    power = 64'(24) << (28 - 2 * kind);
+    set_slice_users[index][0] = {6'(user), 2'b00, 4'h0, 1'b0, 3'b101, 14'd12, 2'b00, imag_part, real_part};
+    set_slice_users[index][1] = {tau, frequency, phi, 16'h0};
+    set_slice_users[index][2] = power;
+    set_slice_users[index][3] = power;
+  endtask
+
+  // Held flags, a user with kind 0 only, an empty map and a user on the last block alone, from random memory
+  // contents.
   task automatic run_special();
     string names [3];
     names = '{"one_symbol_user", "kind0_only_user", "empty"};
     for (int set = 0; set < 3; set++) begin
       load_dataset(set, names[set]);
     end
+    make_last_block_set(3, 2, 33, 3);
     reset_slice();
     expect_idle_after_reset();
-    for (int set = 0; set < 3; set++) begin
+    for (int set = 0; set < 4; set++) begin
       load_slice(set);
-      analyze(set, set, 1'b0, 0, 1'b0, names[set]);
+      analyze(set, set, 1'b0, 0, 1'b0, set_name[set]);
       expect_final_words(set, set_users[set]);
     end
     expect_reports_done("special users");
+  endtask
+
+  // MIRROR SATURATION
+  // Every bin of resource block 50 holds I = -32768, Q = 0. With W[50] = 0x7FFF j the first slot equalizes those
+  // bins and their mirrors to -32768 j through saturation, and with W[50] = j the second reaches the same values
+  // exactly. W enters nothing else, so the two reports must match beat for beat.
+  task automatic run_saturation();
+    load_dataset(0, "image_one_user");
+    for (int symbol = 0; symbol < SYMBOLS; symbol++) begin
+      for (int beat = 300; beat < SYMBOL_BEATS; beat++) begin
+        set_beat[0][symbol * SYMBOL_BEATS + beat][63:0] = 64'h0000_8000_0000_8000;
+      end
+    end
+    set_corr[0][EQUALIZER_BASE + 50] = 64'h0000_0000_7FFF_0000;
+    reset_slice();
+    ready_percent = 70;
+    load_slice(0);
+    arm_job(0);
+    expect_packet(header(0, 1'b0, 1'b0, 0, set_users[0], 0), RECORD_SET);
+    queue_good_slot(0, 1'b0);
+    wait_packets(1, 60000, "slot with W[50] = 0x7FFF j");
+
+    copy_set(0, 1);
+    if (recorded.size() != 4 * set_users[0]) begin
+      error($sformatf("recorded %0d user beats, expected %0d", recorded.size(), 4 * set_users[0]));
+    end
+    foreach (recorded[beat]) begin
+      set_slice_users[1][beat] = recorded[beat];
+    end
+    set_corr[1][EQUALIZER_BASE + 50] = 64'h0000_0000_4000_0000;
+    write_user_words(1);
+    write_word(1, EQUALIZER_BASE + 50, set_corr[1][EQUALIZER_BASE + 50], 1'b0, "W[50] = j");
+    analyze(1, 1, 1'b0, 0, 1'b1, "slot with W[50] = j");
+    expect_final_words(1, set_users[1]);
+    expect_reports_done("mirror saturation");
   endtask
 
   // Capture faults, one a slot; clean slots after them; a reset part way into a slot.
@@ -942,6 +1028,7 @@ module ula_slice_tb;
       "faults": run_faults();
       "backpressure": run_backpressure();
       "jobs": run_jobs();
+      "saturation": run_saturation();
       "reset": run_reset();
       default: error($sformatf("no test named %s", test));
     endcase
