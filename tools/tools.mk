@@ -24,3 +24,7 @@ endef
 define layout_step
 $(PLACE_ROUTE) -exit -no_splash -threads $(LAYOUT_THREADS) $(1) > $(2) 2>&1 || (tail -n 30 $(2); exit 1)
 endef
+
+# HOOKS
+# Settings of the router's own, sourced by the layout stages that name them.
+ECO_HOOK := ECO_HOOK=tools/hooks/eco.tcl
