@@ -84,10 +84,10 @@ build/ula_slice/views.sha: build/ula_slice/6_eco.odb FORCE
 # The last setup and hold misses on the extracted wires are mended on the
 # routed database, which then is the level's final layout.
 build/ula_slice/6_eco.odb: build/ula_slice/eco.sha
-	$(SLICE_LAYOUT_ENV) $(SLICE_FAST) TOP_LAYER=M6 $(call layout_step,flow/eco.tcl,build/ula_slice/6_eco.log)
+	$(SLICE_LAYOUT_ENV) $(SLICE_FAST) $(ECO_HOOK) TOP_LAYER=M6 $(call layout_step,flow/eco.tcl,build/ula_slice/6_eco.log)
 
 build/ula_slice/eco.sha: build/ula_slice/5_route.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ build/ula_slice/5_route.odb flow/eco.tcl
+	@$(PYTHON) scripts/stamp.py $@ build/ula_slice/5_route.odb flow/eco.tcl tools/hooks/eco.tcl
 
 # FINAL FILES
 # The final layout is streamed to GDS with the standard cells' own layouts.
@@ -133,10 +133,10 @@ build/katla_ula/route.sha: build/katla_ula/5_1_grt.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ build/katla_ula/5_1_grt.odb flow/top/droute.tcl
 
 build/katla_ula/6_eco.odb: build/katla_ula/eco.sha
-	$(TOP_LAYOUT_ENV) $(TOP_FAST) TOP_LAYER=M7 $(call layout_step,flow/eco.tcl,build/katla_ula/6_eco.log)
+	$(TOP_LAYOUT_ENV) $(TOP_FAST) $(ECO_HOOK) TOP_LAYER=M7 $(call layout_step,flow/eco.tcl,build/katla_ula/6_eco.log)
 
 build/katla_ula/eco.sha: build/katla_ula/5_route.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ build/katla_ula/5_route.odb flow/eco.tcl
+	@$(PYTHON) scripts/stamp.py $@ build/katla_ula/5_route.odb flow/eco.tcl tools/hooks/eco.tcl
 
 build/katla_ula/final.gds: build/katla_ula/6_eco.odb build/ula_slice/final.gds
 	cp build/katla_ula/6_eco.def build/katla_ula/final.def
