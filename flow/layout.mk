@@ -180,10 +180,10 @@ pictures: build/ula_slice/3_place.odb build/katla_ula/3_place.odb
 	LEF_FILES="$(TECH_LEF) $(KIT_LEFS) build/ula_slice/ula_slice.lef" DEF_FILE=build/katla_ula/3_place.def \
 		IMAGE_FILE=runs/katla_ula_place.png IMAGE_WIDTH=640 $(PYTHON) flow/picture.py
 
-# Off-list cells and the SLVT share in the placed databases.
-check-kit-placed: build/ula_slice/3_place.odb build/katla_ula/3_place.odb
-	$(PYTHON) scripts/own_check.py cells_slice_placed -- $(PYTHON) kit/check_cells.py --approved build/kit/approved_cells.txt build/ula_slice/3_place.def
-	$(PYTHON) scripts/own_check.py cells_top_placed -- $(PYTHON) kit/check_cells.py --approved build/kit/approved_cells.txt build/katla_ula/3_place.def
+# Off-list cells and the SLVT share in the routed databases.
+check-kit-placed: build/ula_slice/6_eco.odb build/katla_ula/6_eco.odb
+	$(PYTHON) scripts/own_check.py cells_slice_routed -- $(PYTHON) kit/check_cells.py --approved build/kit/approved_cells.txt build/ula_slice/6_eco.def
+	$(PYTHON) scripts/own_check.py cells_top_routed -- $(PYTHON) kit/check_cells.py --approved build/kit/approved_cells.txt build/katla_ula/6_eco.def
 
 # ROUTED LEVELS
 # Every macro legal, every supply pin connected, every net routed, no router

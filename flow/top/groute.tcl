@@ -1,4 +1,8 @@
 source flow/common.tcl
+
+# The top's long band wires took SLVT repeaters, which brought the routed
+# top to the 35% SLVT cap, so its repair from the clock tree on uses none.
+set_dont_use {BUF*_ASAP7_75t_SL}
 read_db $::env(OUT_DIR)/4_cts.odb
 set ::clock_tree_built 1
 # Scan enable free, so that hold repair covers the shift paths too.
