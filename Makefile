@@ -10,7 +10,7 @@ include tools/sim.mk
 -include flow/layout.mk
 -include scripts/checks.mk
 
-.PHONY: kit synth-slice synth-top check-kit check-kit-selftest model-test bench test FORCE
+.PHONY: kit synth-slice synth-top check-kit check-kit-selftest model-test bench test signoff FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := test
 
@@ -83,5 +83,12 @@ build/katla_ula/synth.sha: build/kit/approved_cells.txt build/ula_slice/ula_slic
 bench:
 	signoff run signoff/ula_slice.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ula_slice_bench
 	signoff run signoff/katla_ula.toml --only lock,design,bench,mutants -j 6 --out build/signoff/katla_ula_bench
+
+# Whole sign-off: both levels to GDS, the project's own checks, then the
+# sign-off command on the slice and on the top, which needs the slice's run.
+signoff: build/katla_ula/final.gds check-kit check-kit-placed check-floorplan check-route \
+	flat-timing scan-shift reset-sim equiv
+	signoff run signoff/ula_slice.toml -j 4
+	signoff run signoff/katla_ula.toml -j 4
 
 FORCE:

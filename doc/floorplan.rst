@@ -56,14 +56,16 @@ far (south) edge takes the bin store:
 
 - The nine banks stand in a row on the south edge of the core, in pairs
   mirrored about their pin edges (bank 0 MY, bank 1 R0, bank 2 MY and so on),
-  so two banks share each pin channel. The five channels are 7 um wide, and
-  the row is 185.5 um long. A soft placement blockage keeps logic out of the
+  so two banks share each pin channel. The five channels are 7 um wide, banks
+  placed back to back keep 0.54 um apart (their M4 supply bars end 48 nm
+  from the macro edge), and the row is 187.7 um long. A soft placement blockage keeps logic out of the
   channels, whose M5 tracks carry the 1,152 read-data bits south, over the
   banks (which obstruct M1 to M4 only) and out into the logic.
-- The two sums memories stand in an east column from the south edge, and
-  the corrections and map memories side by side on top of them, all R0 so
-  that their pins face the solver and the lanes to the west. The column ends
-  135.6 um from the far edge, which leaves the pin edge free.
+- The two sums memories stand in an east column from the south edge, R0 so
+  that their pins face the solver and the lanes to the west. On top of them
+  the corrections memory (MY) and the map (R0) share a pin channel of about
+  8 um, as the banks do. The column ends 136 um from the far edge, which
+  leaves the pin edge free.
 - The lanes, accumulators and group multiplexers are placed by the timing-
   driven placer above the bank row; capture and the port registers follow
   the pins to the north edge.
@@ -79,9 +81,11 @@ collector sit at the band's east end, and the clock arrives in the middle.
 Power grid
 ~~~~~~~~~~
 
-M1 and M2 rails follow the rows, M5 straps (0.12 um, 5.4 um pitch) and M6
-straps (0.288 um, 5.4 um pitch) as in the kit's own grid, and M7 straps
-(0.544 um, 10.8 um pitch) that are the slice's supply pins. The SRAMs' M4
+M1 and M2 rails follow the rows, M5 straps (0.12 um, 2.7 um pitch), M6
+straps (0.288 um, 2.7 um pitch) and M7 straps (0.544 um, 5.4 um pitch) that
+are the slice's supply pins. At the kit's own pitch of 5.4 um (10.8 um on
+M7) the slice dropped 0.82% on VDD and 0.98% on VSS in sign-off, against
+its share of 0.5%; at half the pitch it is within its share. The SRAMs' M4
 supply bars are reached from the M5 straps over them. The IR-drop limit is
 shared out as 0.5% in the slice and 2.0% in the top.
 
@@ -121,9 +125,9 @@ edge, also within the band.
 Power grid
 ~~~~~~~~~~
 
-The band's cells get rails and straps up to M7 as in the slice. M8 (1.6 um,
-10 um pitch) and M9 (1.6 um, 10 um pitch) straps cover the whole die; M8
-reaches the slices' M7 supply pins.
+The band's cells get rails and straps up to M7. M8 and M9 straps (1.6 um
+wide, 1.0 um apart, which wide metal needs, 10 um pitch) cover the whole
+die; M8 reaches the slices' M7 supply pins.
 
 Clocking
 --------
@@ -138,10 +142,15 @@ path between the levels runs from a register in one level to a register in
 the other, through the band. The period is split between the band wire and
 the slice as doc/constraints.rst derives.
 
-At the top, ``clk`` is to run from its pin to a root at the band's centre,
-with balanced branches to each slice's clock pin and to every group of top
-registers, at one latency that matches the slices' insertion delay. This
-keeps the port registers of the west bin streams and of the east result and
-APB ports within sign-off's 5% of the period of their mean arrival. The
-clock-tree stage has not been run yet; the placement figures in runs/ are
-taken with ideal clocks.
+At the top, ``clk`` runs from its pin to a root buffer at the band's centre,
+which takes every load, and the tree below it balances each slice's clock
+pin and every group of top registers. The slices' Liberty views carry their
+insertion delay (275 to 292 ps), so the tree places the top's registers
+about that much after the slices' pins, and the port registers of the west
+bin streams and of the east ports sit at one latency. ``pclk`` has a tree
+of its own at the east end.
+
+In the slice, the SRAM clock pins leave the clock while the tree is built
+and then hang on the nearest leaf of the register tree through a buffer
+each, so the macros are clocked with the flops rather than on a tree of
+their own ahead of them.

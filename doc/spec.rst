@@ -366,5 +366,8 @@ is a registered output of its unit in cycle ``c``.
   again.
 - Allocation map and corrections memory: a request in cycle ``c`` gives the
   word at the unit's registered output in cycle ``c + 2``.
+- Capture writes: the bin store forms a write's bank controls from the
+  capture's request and registers them, so the word is written a cycle
+  after the request.
 - Flushes: a lane's flush (set, user, 256-bit sums) is taken in the cycle it
   is valid; the sums store's queue never refuses one.

@@ -174,11 +174,11 @@ check-floorplan-selftest: build/ula_slice/2_floorplan.odb
 	@echo "check-floorplan-selftest: the turned bank failed, as it must"
 
 # PICTURES
-pictures: build/ula_slice/3_place.odb build/katla_ula/3_place.odb
-	LEF_FILES="$(TECH_LEF) $(KIT_LEFS) $(SRAM_LEFS)" DEF_FILE=build/ula_slice/3_place.def \
-		IMAGE_FILE=runs/ula_slice_place.png IMAGE_WIDTH=520 $(PYTHON) flow/picture.py
-	LEF_FILES="$(TECH_LEF) $(KIT_LEFS) build/ula_slice/ula_slice.lef" DEF_FILE=build/katla_ula/3_place.def \
-		IMAGE_FILE=runs/katla_ula_place.png IMAGE_WIDTH=640 $(PYTHON) flow/picture.py
+pictures: build/ula_slice/6_eco.odb build/katla_ula/6_eco.odb
+	LEF_FILES="$(TECH_LEF) $(KIT_LEFS) $(SRAM_LEFS)" DEF_FILE=build/ula_slice/6_eco.def \
+		IMAGE_FILE=runs/ula_slice.png IMAGE_WIDTH=520 $(PYTHON) flow/picture.py
+	LEF_FILES="$(TECH_LEF) $(KIT_LEFS) build/ula_slice/ula_slice.lef" DEF_FILE=build/katla_ula/6_eco.def \
+		IMAGE_FILE=runs/katla_ula.png IMAGE_WIDTH=640 $(PYTHON) flow/picture.py
 
 # Off-list cells and the SLVT share in the routed databases.
 check-kit-placed: build/ula_slice/6_eco.odb build/katla_ula/6_eco.odb
