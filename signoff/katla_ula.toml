@@ -1,4 +1,4 @@
-include = "signoff/katla_ula.limits.toml"
+include = ["signoff/katla_ula.limits.toml", "signoff/katla_ula_bumps.toml"]
 design = "design.json"
 
 [files]
