@@ -121,3 +121,25 @@ router's count at its end. Cell area leaves out taps, fill and decap.
      - 0
      - 2,614 of its own
      - top-route.rst
+   * - S7
+     - ``ula_slice``
+     - c44b2a8
+     - ECO, sign-off
+     - +3.8 (routed check); -3.7 (sign-off, SS)
+     - -22 (sign-off)
+     - +24.3
+     - 0
+     - 0
+     - 15,451
+     - slice-route.rst
+   * - T4
+     - ``katla_ula``
+     - 75febbb
+     - ECO, sign-off
+     - +44.7
+     - 0
+     - +31.1
+     - 0
+     - 0
+     - 2,715 of its own
+     - top-route.rst

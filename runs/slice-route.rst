@@ -66,6 +66,21 @@ The causes and the fixes that went into S6:
      - 0
      - 0
 
-The second whole sign-off of S6 (with ``--record``) had not finished when
-this record was written; its result is in runs/signoff.csv and in the
-README's table once committed.
+The second whole sign-off ran on S6 and passed every check but two, each
+missed by a few picoseconds:
+
+::
+
+   fail slew/func/SS: 1 pins over; worst hold19934/A 0.3222 ns (at most 0.32)
+   fail setup/func/SS: -0.00366 ns, cfg_valid to u_ctrl.cfg_request_addr[3]/D; 10 of 27975 endpoints
+
+IR drop, clock slew, FF hold, DRC, LVS and gate simulation passed. For S7
+the ECO stage repairs slew and capacitance with 10% margin and aims 20 ps
+above setup at a higher area price. The slew miss went away; the router's
+repair could not move the ``cfg_valid`` port paths (the port drives the
+enable of the window request registers within the slice's 197 ps share of
+the period), and its own timer read them 4 ps short as sign-off does.
+Registering ``cfg_valid`` at the edge first fixed the path in isolation,
+but the resynthesized slice placed 34 ps worse in the lanes (a different
+netlist from the same aim), so the change was taken back and the miss is
+listed in signoff/pending with its figure.

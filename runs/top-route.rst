@@ -38,3 +38,15 @@ left them placed, which the open tools' placement check refused).
 
 Not checked in these runs: paths inside the slices and the slices'
 registers seen from the top, which the flat timing check covers.
+
+T4 found the routed top at 35.8% SLVT, against the cap of 35%: routing's
+repair had buffered the band's long wires with SLVT repeaters (2,993
+BUFx6f and 1,345 BUFx3 in SLVT). With SLVT buffers barred from the clock
+tree on, the top routes at 11.6% SLVT with 44.7 ps of setup slack at SS.
+
+The first whole sign-off of the top stopped on two faults of the
+project's: its LVS found the three upper slices 198.7 um below their place
+in the GDS (the stream put flipped FOREIGN macros on their origin, now
+mended in flow/gds.py), and its grid check found no feed points, since the
+top's supplies come from bumps. Those are now listed as the M9 strap
+segments under each pad (scripts/bump_sources.py).

@@ -42,6 +42,10 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 40 \
   -max_slew 50
 
+# The wire from the clock pin on the west edge to the root at the centre is
+# some 400 um long, and left alone it slowed the root's input edge to 386 ps.
+repair_clock_nets
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
