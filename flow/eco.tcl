@@ -22,6 +22,40 @@ if {[info exists ::env(ECO_HOOK)]} {
 }
 remove_fillers
 global_route -start_incremental
+
+# HOLD BUFFERS ON LATE PATHS
+# The earlier stages pad hold on estimated wires, and after routing a few of
+# their buffers sit on paths that miss setup. Such buffers come out, nearest the
+# endpoint first, as far as the endpoint keeps the hold margin with 15 ps to
+# spare for each one taken (a BUFx2 adds about 12 ps at FF here). The hold
+# repair below puts back any that falls short.
+set late_buffers {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  set hold_end [lindex [find_timing_paths -path_delay min -to [$path_end pin]] 0]
+  set pads {}
+  foreach pin [[$path_end path] pins] {
+    set inst [$pin instance]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set name [get_full_name $inst]
+    if {[string match hold* $name] && [string match BUF* [get_property $inst ref_name]] && $name ni $pads} {
+      lappend pads $name
+    }
+  }
+  set spare [expr {int(floor(([$hold_end slack] * 1e12 - 10) / 15))}]
+  if {$spare > 0 && [llength $pads]} {
+    lappend late_buffers {*}[lrange $pads end-[expr {$spare - 1}] end]
+  }
+  puts [format "late path to %s: setup %.1f ps, hold %.1f ps, hold buffers %s" [get_full_name [$path_end pin]] \
+    [expr {[$path_end slack] * 1e12}] [expr {[$hold_end slack] * 1e12}] $pads]
+}
+set late_buffers [lsort -unique $late_buffers]
+puts "hold buffers on late paths: [llength $late_buffers]"
+if {[llength $late_buffers]} {
+  remove_buffers {*}$late_buffers
+}
+
 set held {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {

@@ -13,6 +13,24 @@ stitch_chains {clk {24 25 26} pclk {27}}
 # REPAIR
 estimate_parasitics -placement
 buffer_ports
+
+# PORT BUFFERS
+# The setup repair takes out buffers it finds idle, port buffers too, and
+# every port that switches must meet logic through a buffer.
+set port_buffers {}
+foreach term [[ord::get_db_block] getBTerms] {
+  set net [$term getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    lappend port_buffers [$inst getName]
+  }
+}
+puts "port buffers kept: [llength $port_buffers]"
+set_dont_touch [get_cells $port_buffers]
+
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
