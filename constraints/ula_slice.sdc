@@ -54,7 +54,7 @@ set_load 10 [all_outputs]
 # CLK INTERFACES
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
-set band_input 680
+set band_input 640
 set band_output 620
 set band_earliest 20
 

@@ -97,6 +97,14 @@ an output (clock-to-output and a buffer driving 10 fF), both at SS with the
 derate, so each direction keeps over 120 ps for wire inside the slice and for
 the port register's offset from the mean clock arrival.
 
+The input side gives 40 ps of its band wire to the slice. The slice's
+``cfg_valid`` port drives the enables of every window request register, and
+with 680 ps outside it missed setup by up to 3.7 ps at SS in the slice's run
+S7. On the routed top the band paths into the slices arrive about 525 ps
+after the slice's mean register clock at SS and keep at least 130 ps of slack
+(``scan_in`` 131 ps, ``cfg_valid`` 172 ps, ``bin_valid`` 231 ps), so 640 ps
+still covers them with margin.
+
 .. list-table::
    :header-rows: 1
 
@@ -113,16 +121,16 @@ the port register's offset from the mean clock arrival.
      - 90
      -
    * - band wire and repeaters
-     - 590
+     - 550
      - 590
    * - top register, setup
      -
      - 30
    * - slice port delay, max
-     - 680
+     - 640
      - 620
    * - slice share
-     - 197.22
+     - 237.22
      - 257.22
    * - slice port delay, min
      - 20

@@ -22,13 +22,13 @@ load_ff = 10
 [[timing.port]]
 name = ["bin_*", "cfg_*", "ctl_*", "rpt_*", "rst_n"]
 modes = ["func", "shift"]
-input_ns = [0.02, 0.68]
+input_ns = [0.02, 0.64]
 output_ns = [0.0, 0.62]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.02, 0.68]
+input_ns = [0.02, 0.64]
 output_ns = [0.0, 0.62]
 
 [[timing.port]]
