@@ -143,3 +143,14 @@ router's count at its end. Cell area leaves out taps, fill and decap.
      - 0
      - 2,715 of its own
      - top-route.rst
+   * - S8
+     - ``ula_slice``
+     - 320afa7
+     - ECO, sign-off slack only
+     - +19.5 (routed check); +17.6 (sign-off, SS)
+     - 0
+     - +12.1 (sign-off, FF)
+     - 0
+     - 0
+     - not read
+     - slice-route.rst

@@ -84,3 +84,31 @@ Registering ``cfg_valid`` at the edge first fixed the path in isolation,
 but the resynthesized slice placed 34 ps worse in the lanes (a different
 netlist from the same aim), so the change was taken back and the miss is
 listed in signoff/pending with its figure.
+
+For S8 the slice's input budget went from 680 ps to 640 ps, because the
+routed top keeps at least 130 ps of slack on every band path into a slice,
+and the ECO now takes hold buffers off paths that miss setup after routing
+(none were left to take on S8). Only the slack check of the sign-off ran on
+S8; the other checks have not been run on this layout.
+
+::
+
+   PASS setup/func/SS: 0.01756 ns (at least 0), rpt_ready to u_report.end_results$_SDFF_PP0_/D
+   PASS setup/func/TT: 0.081729 ns (at least 0), cfg_valid to u_ctrl.cfg_request_wdata[41]$_DFFE_PP_/D
+   hold: 0.029161 ns at SS, 0.012142 ns at FF
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - S7
+     - S8
+   * - Setup WNS at SS, sign-off
+     - -3.7 ps
+     - +17.6 ps
+   * - Failing setup endpoints at SS
+     - 10
+     - 0
+   * - Hold WNS at FF, sign-off
+     - passed
+     - +12.1 ps
