@@ -126,8 +126,17 @@ Power grid
 ~~~~~~~~~~
 
 The band's cells get rails and straps up to M7. M8 and M9 straps (1.6 um
-wide, 1.0 um apart, which wide metal needs, 10 um pitch) cover the whole
-die; M8 reaches the slices' M7 supply pins.
+wide, 1.4 um apart, 6 um pitch a rail) cover the whole die, and M8 reaches
+the slices' M7 supply pins. Wide metal needs at least 1.0 um of spacing.
+
+The bumps are 16 um pads on a 50 um pitch a rail, with VSS half a pitch
+from VDD in both directions, and feed the M9 strap segments under them
+(scripts/bump_sources.py writes them from the routed DEF). Sign-off counts
+each slice's power (107 mW from its own run) at its M7 pins along one row
+across the slice's middle. At a 10 um pitch only one VDD strap lay under a
+pad, and the lower slices, whose middle lies halfway between two pad rows,
+dropped 2.57% on VDD and 2.03% on VSS. At a 6 um pitch each pad covers two
+or three straps of its rail, and the drop is 1.35% on VDD and 1.29% on VSS (run T6).
 
 Clocking
 --------
