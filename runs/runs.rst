@@ -154,3 +154,14 @@ router's count at its end. Cell area leaves out taps, fill and decap.
      - 0
      - not read
      - slice-route.rst
+   * - S9
+     - ``ula_slice``
+     - 634d13f
+     - ECO, whole sign-off (PASS)
+     - +17.6 (sign-off, SS)
+     - 0
+     - +12.1 (sign-off, FF)
+     - 0
+     - 0
+     - 15,400
+     - slice-route.rst

@@ -112,3 +112,45 @@ S8; the other checks have not been run on this layout.
    * - Hold WNS at FF, sign-off
      - passed
      - +12.1 ps
+
+S9 is the layout of S8 rebuilt from a clean build folder at commit 634d13f
+(the same slack to the picosecond), and the first whole sign-off of the
+slice that passes. Its figures are in runs/signoff.csv.
+
+::
+
+   SIGNOFF PASS ula_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS drop/VDD: 0.247 % (at most 0.5), 1.73 mV at clock_macro_6 (102.087, 85.05)
+   PASS drop/VSS: 0.25986 % (at most 0.5), 1.82 mV at clock_macro_4 (61.101, 84.78)
+   PASS all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+   PASS control: 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+   PASS slew/func/TT: 35.014 ps (at most 60), u_sums_store.read_data[36]$_DFFE_PP_/CLK
+   PASS deck: ran 258 rules (0 violations; 72638 markers in 13 rules that stock blocks break too)
+
+The deck ran on 104 of the die's 520 windows, as the command samples a die
+of this size. The power of the SRAMs is the specification's estimate, so
+power (106.3 mW) and IR drop are estimates. Three control mutants survive
+(two lane flags in rtl/corr_lane.sv and one queue allocate in
+rtl/sums_queue.sv); the bar allows them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - S7
+     - S9
+   * - Verdict
+     - failed slack
+     - PASS
+   * - Setup WNS at SS, sign-off
+     - -3.7 ps
+     - +17.6 ps
+   * - Hold WNS at FF, sign-off
+     - passed
+     - +12.1 ps
+   * - Power
+     - 107.4 mW
+     - 106.3 mW
+   * - Die area
+     - 51,036 um2
+     - 50,919 um2
