@@ -15,7 +15,7 @@ include tools/sim.mk
 .DEFAULT_GOAL := test
 
 # The test command: the model, the checks' own self-tests, the benches with
-# their mutants, the flow at full size through detailed routing and its ECO
+# their coverage and mutants, the flow at full size through detailed routing and its ECO
 # at both levels, and the checks of its results.
 test: model-test kit check-kit-selftest check-floorplan-selftest bench \
 	check-kit check-kit-placed check-floorplan early check-route \
@@ -81,8 +81,8 @@ build/katla_ula/synth.sha: build/kit/approved_cells.txt build/ula_slice/ula_slic
 
 # SIGN-OFF
 bench:
-	signoff run signoff/ula_slice.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ula_slice_bench
-	signoff run signoff/katla_ula.toml --only lock,design,bench,mutants -j 6 --out build/signoff/katla_ula_bench
+	signoff run signoff/ula_slice.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ula_slice_bench
+	signoff run signoff/katla_ula.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/katla_ula_bench
 
 # Whole sign-off: both levels to GDS, the project's own checks, then the
 # sign-off command on the slice and on the top, which needs the slice's run.
