@@ -43,6 +43,7 @@ class User:
     signal: bool = True
     start: tuple = None                  # (phi, tau, f, cr, ci) written by the host
     start_spread: tuple = None
+    scale: float = 1.0                   # amplitude of the clean signal
 
 
 @dataclass
@@ -115,7 +116,7 @@ def make_bins(case, rng):
             if user is None or not user.signal:
                 continue
             kind = user.kind if symbol in user.symbols else 1
-            point = constellation_point(kind, rng)
+            point = constellation_point(kind, rng) * user.scale
             clean[symbol][m] = cmath.exp(1j * true_angle(user, m - 306, symbol)) * point
 
     bins = []
@@ -247,6 +248,26 @@ def case_one_symbol_user():
                  "and its fitted phase takes up 4 f of the true frequency"])
 
 
+def case_scale_extremes():
+    channel = random_channel(random.Random(902))
+    for rb in (0, 47, 48):
+        channel[rb] = 1 + 0j
+    single = User(5, 2, tuple(range(10, 20)), symbols=(4,), dmrs=(), phi=9000.0,
+                  tau=timing_units(3.0), f=frequency_units(20.0), image=cmath.rect(0.02, 1.0),
+                  start=(9400, 5, 0, 0, 0))
+    wide = User(9, 3, tuple(range(25, 46)), phi=60000.0, tau=timing_units(-5.0),
+                f=frequency_units(-30.0), image=cmath.rect(0.03, -2.0))
+    weak = User(40, 4, (0,), symbols=(0,), dmrs=(), signal=False, start=(0, 0, 0, 0, 0))
+    faint = User(41, 4, (46,), symbols=(7,), dmrs=(), signal=False, start=(0, 0, 0, 0, 0))
+    full = User(33, 1, (47, 48), scale=3.9, start=(8192, 0, 0, 0, 0))
+    return Case("scale_extremes", 901, [single, wide, weak, faint, full], channel, 90.0,
+                ["users 5 and 9 as in one_symbol_user",
+                 "users 40 and 41: noise alone on one RB of one symbol, mapped as 256QAM, so their",
+                 "reference power is small and their error power close to it",
+                 "user 33: QPSK at 3.9 times scale on RBs 47 and 48, starting 45 degrees off, so",
+                 "the first pass saturates the rotation"])
+
+
 def case_kind0_only_user():
     rng = random.Random(701)
     silent = User(7, 1, tuple(range(0, 11)), symbols=ALL_SYMBOLS, dmrs=(), map_kind=0,
@@ -266,7 +287,7 @@ def case_empty():
 
 
 CASES = [case_workload, case_image_one_user, case_image_three_users, case_image_timing_frequency,
-         case_channel_image, case_one_symbol_user, case_kind0_only_user, case_empty]
+         case_channel_image, case_one_symbol_user, case_kind0_only_user, case_empty, case_scale_extremes]
 
 
 # BUILD AND WRITE
