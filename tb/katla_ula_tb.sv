@@ -862,7 +862,7 @@ module katla_ula_tb;
     expect_write(slice_register(3, DROPS), 32'hFFFF_FFFF, 4'hF, 1'b1, "write to DROPS");
     expect_write(slice_register(3, ERRORS), 32'hFFFF_FFFF, 4'hF, 1'b1, "write to ERRORS");
     expect_read(16'h0000, ID_VALUE, 32'hFFFF_FFFF, 1'b0, "ID after a refused write");
-    expect_read(slice_register(3, SLOT), 32'h0000_0001, 32'hFFFF_FFFF, 1'b0, "SLOT after a refused write");
+    expect_read(slice_register(3, SLOT), 32'h0000_FFFF, 32'hFFFF_FFFF, 1'b0, "SLOT after a refused write");
     expect_read(slice_register(3, DROPS), 32'h0, 32'hFFFF_FFFF, 1'b0, "DROPS after a refused write");
     expect_read(16'h0008, 32'h0, 32'hFFFF_FFFF, 1'b1, "unmapped 0x0008");
     expect_read(16'h00FC, 32'h0, 32'hFFFF_FFFF, 1'b1, "unmapped 0x00FC");
@@ -897,9 +897,9 @@ module katla_ula_tb;
   endtask
 
   // Six slices with a dataset each, loaded one after another. Each slice's second slot is offered while it
-  // analyzes the first, and on slices 1 and 4 a third slot behind it is dropped. The second slots are analyzed
-  // with the reports held until every slice has results; then a core reset cuts the last report, and the
-  // jobs, the APB resets and the kept memories are checked around it.
+  // analyzes the first, and on slices 1 and 4 a third slot behind it is dropped. The second slots of five slices
+  // are analyzed beside the first of slice 2, with the reports held until every slice has results; then a core
+  // reset cuts the last report, and the jobs, the APB resets and the kept memories are checked around it.
   task automatic run_workload();
     string names [SLICES];
     int order [SLICES];
@@ -918,7 +918,7 @@ module katla_ula_tb;
     logic [63:0] beat_a;
     logic [63:0] beat_b;
 
-    names = '{"workload", "image_one_user", "image_timing_frequency", "channel_image", "empty",
+    names = '{"workload", "image_three_users", "image_timing_frequency", "channel_image", "scale_extremes",
               "one_symbol_user"};
     order = '{3, 4, 5, 0, 1, 2};
     drops = '{1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0};
@@ -927,6 +927,7 @@ module katla_ula_tb;
     end
     reset_both();
     check_after_reset();
+    check_registers();
     ready_percent = 85;
     stream_gap_percent[1] = 10;
     stream_gap_percent[4] = 10;
@@ -957,55 +958,65 @@ module katla_ula_tb;
     join_none
 
     // SECOND SLOT
-    // Prepared while slice 2 analyzes its first slot. Slice 3 starts, so it finishes first, and the reports are
-    // held from the moment every first report is out.
+    // Prepared while slice 2 analyzes its first slot, and analyzed beside it, so that all six slices work at once.
+    // The reports are held from the moment the five first reports are out. Slice 2 finishes first and takes the
+    // output stage, and slice 3, which starts next, is served after it.
     for (int index = 0; index < SLICES - 1; index++) begin
       slice = order[index];
       wait_packets(slice, 1, 100000, "first slot");
       write_user_words(slice, slice);
       expect_packet(slice, header(slice, 0, 0, 1, set_users[slice], int'(drops[slice])), slice);
     end
-    check_registers();
-    wait_packets(2, 1, 100000, "first slot");
-    wait (skid_watched);
     ready_hold = 1'b1;
     power_from = $realtime;
-    write_user_words(2, 2);
-    expect_packet(2, header(2, 0, 0, 1, set_users[2], 0), 2);
     arm_job(3, 1);
     wait_status(3, 32'h0000_0004, 32'h0000_0004, 20, "analysis of the second slot");
     repeat (300) @(negedge clk);
-    for (int index = SLICES - 1; index > 0; index--) begin
+    for (int index = SLICES - 2; index > 0; index--) begin
       arm_job(order[index], 1);
     end
     window_write(3, 1, EQUALIZER_BASE + 2, 64'h0, 1'b1, "equalizer write during analysis");
     expect_read(window(3, 0, 4, 0), 32'h0, 32'hFFFF_FFFF, 1'b1, "map read during analysis");
+
+    // Slice 2 captures its second slot behind its first report and holds it
     for (int index = 0; index < SLICES; index++) begin
       slice = order[index];
-      wait_status(slice, 32'h0000_0008, 32'h0000_001F, 100, "results of the second slot");
-      expect_registers(slice, 32'h0000_0008, 32'h0000_001F, {16'd1, drops[slice] ? 16'd2 : 16'd1}, 32'hFFFF_FFFF,
-                       32'(drops[slice]), 32'h0, "reports held back");
+      if (slice == 2) begin
+        wait_status(2, 32'h0000_000A, 32'h0000_001F, 100, "results of the first slot");
+        expect_registers(2, 32'h0000_000A, 32'h0000_001F, 32'h0000_0001, 32'hFFFF_FFFF, 32'h0, 32'h0,
+                         "report held back");
+      end else begin
+        wait_status(slice, 32'h0000_0008, 32'h0000_001F, 100, "results of the second slot");
+        expect_registers(slice, 32'h0000_0008, 32'h0000_001F, {16'd1, drops[slice] ? 16'd2 : 16'd1}, 32'hFFFF_FFFF,
+                         32'(drops[slice]), 32'h0, "reports held back");
+      end
       expect_write(window(slice, 1, EQUALIZER_BASE + 3, 1), 32'h0, 4'hF, 1'b1, "window write with results pending");
     end
     expect_read(window(2, 1, EQUALIZER_BASE, 0), 32'h0, 32'hFFFF_FFFF, 1'b1, "window read with results pending");
+    wait (skid_watched);
 
-    // Slice 3 took the output stage first, and round robin from slice 4 serves the rest. Slice 2 comes last,
-    // and a core reset cuts its report before the last beat while slice 4 is part way into a slot and the host
-    // keeps polling. res_tready is dropped at once, since its own process may already have run on this edge.
+    // Round robin from slice 2 serves slices 3, 4, 5, 0 and 1. A core reset cuts the report of slice 1 before
+    // its last beat while slice 4 is part way into a slot and the host keeps polling. res_tready is dropped at
+    // once, since its own process may already have run on this edge.
     ready_percent = 30;
     ready_hold = 1'b0;
-    for (int index = 0; index < SLICES - 1; index++) begin
+    wait_packets(2, 1, 20000, "first slot");
+    for (int index = 0; index < SLICES - 2; index++) begin
       wait_packets(order[index], 2, 20000, "second slot");
     end
     power_to = $realtime;
-    for (int index = 0; index < SLICES - 1; index++) begin
-      if (packet_order.size() < 2 * SLICES - 1 || packet_order[SLICES + index] != order[index]) begin
-        error($sformatf("second slot reports came in the order %p, expected slices 3, 4, 5, 0, 1, 2", packet_order));
-        break;
+    if (packet_order.size() < 2 * SLICES - 2 || packet_order[SLICES - 1] != 2) begin
+      error($sformatf("held reports came in the order %p, expected slices 2, 3, 4, 5, 0, 1", packet_order));
+    end else begin
+      for (int index = 0; index < SLICES - 2; index++) begin
+        if (packet_order[SLICES + index] != order[index]) begin
+          error($sformatf("held reports came in the order %p, expected slices 2, 3, 4, 5, 0, 1", packet_order));
+          break;
+        end
       end
     end
     queue_partial_slot(4, 4, 1000, -1);
-    while (!(packet_open && packet_slice == 2 && packet_beat >= packet_length - 1)) begin
+    while (!(packet_open && packet_slice == 1 && packet_beat >= packet_length - 1)) begin
       @(negedge clk);
     end
     ready_hold = 1'b1;
@@ -1030,9 +1041,9 @@ module katla_ula_tb;
     core_release_at = $realtime;
     ready_hold = 1'b0;
     ready_percent = 100;
-    if (packets_cut != 1 || packets_done[2] != 1) begin
-      error($sformatf("the core reset cut %0d reports and slice 2 ended %0d, expected one cut and one whole",
-                      packets_cut, packets_done[2]));
+    if (packets_cut != 1 || packets_done[1] != 1) begin
+      error($sformatf("the core reset cut %0d reports and slice 1 ended %0d, expected one cut and one whole",
+                      packets_cut, packets_done[1]));
     end
     repeat (400) @(negedge clk);
     traffic_on = 1'b0;
