@@ -69,9 +69,10 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 36,
+    "seconds": 34,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets"
     ]
   },
   "spec": "doc/spec.rst",

@@ -132,8 +132,9 @@ module katla_ula_tb;
 
   initial begin
     int limit_us;
+    string test;
     if (!$value$plusargs("watchdog_us=%d", limit_us)) begin
-      limit_us = 1200;
+      limit_us = ($value$plusargs("test=%s", test) && test != "workload") ? 100 : 400;
     end
     #(limit_us * 1000.0);
     error($sformatf("watchdog: the run is still going after %0d us", limit_us));
@@ -1176,6 +1177,92 @@ module katla_ula_tb;
     $display("FIGURE power_to_ns %0.0f", power_to);
   endtask
 
+  // A core reset while every slice analyzes with two beats of its next slot in the skid buffer. The memories
+  // are not loaded, so the analyses are cut before their results mean anything. Beats taken before the reset
+  // are not slot starts since reset, so every slice must come out idle with no slot start counted.
+  task automatic run_resets();
+    load_dataset(0, "empty");
+    reset_both();
+
+    // MAP WORDS
+    // Every map bit of every slice reads back, since the workload's maps leave some bits at zero
+    for (int slice = 0; slice < SLICES; slice++) begin
+      window_write(slice, 0, 240 + slice, {32'($urandom), 32'hFFFF_FFFF}, 1'b0, "map test word");
+      expect_word(slice, 0, 240 + slice, 64'h0000_0000_FFFF_FFFF, "map keeps bits 31:0");
+    end
+
+    // CORE RESET WITH BEATS WAITING
+    for (int slice = 0; slice < SLICES; slice++) begin
+      arm_job(slice, 0);
+      queue_good_slot(slice, 0, 1'(slice));
+      queue_pause(slice, 200);
+      queue_partial_slot(slice, 0, 8, -1);
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      while (stream_accepted[slice] < SLOT_BEATS + 2) begin
+        @(negedge clk);
+      end
+    end
+    repeat (100) @(negedge clk);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (stream_accepted[slice] != SLOT_BEATS + 2) begin
+        error($sformatf("stream %0d took %0d beats of the next slot while its slice analyzes, expected two", slice,
+                        stream_accepted[slice] - SLOT_BEATS));
+      end
+    end
+    expect_read(slice_register(5, STATUS), 32'h0000_0004, 32'h0000_001F, 1'b0, "slice 5 analyzing");
+    rst_n = 1'b0;
+    repeat (20) @(negedge clk);
+    rst_n = 1'b1;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      wait_stream_idle(slice, 200);
+      expect_registers(slice, 32'h0, 32'h0000_001F, 32'h0000_FFFF, 32'h0000_FFFF, 32'h0, 32'h0,
+                       "beats in the skid buffer at the core reset");
+    end
+
+    // The next slot start is taken normally
+    for (int slice = 0; slice < SLICES; slice++) begin
+      queue_partial_slot(slice, 0, 4, -1);
+    end
+    wait_stream_idle(0, 200);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      expect_read(slice_register(slice, STATUS), 32'h0000_0001, 32'h0000_001F, 1'b0, "capturing after the core reset");
+      expect_read(slice_register(slice, SLOT), 32'h0000_0000, 32'h0000_FFFF, 1'b0, "first slot after the core reset");
+    end
+
+    // APB RESET AT EVERY STEP OF A TRANSFER
+    // presetn falls 0.3 ns after each falling edge in turn, from the first cycle of the access phase on, for an
+    // access that the APB block answers and one that crosses the bridge.
+    for (int delay = 0; delay < 4; delay++) begin
+      cut_transfer(16'h0000, delay);
+    end
+    for (int delay = 0; delay < 10; delay++) begin
+      cut_transfer(slice_register(delay % SLICES, STATUS), delay);
+    end
+    expect_registers(3, 32'h0000_0001, 32'h0000_001F, 32'h0000_0000, 32'h0000_FFFF, 32'h0, 32'h0,
+                     "after the APB resets");
+  endtask
+
+  task automatic cut_transfer(input logic [15:0] address, input int delay);
+    logic [31:0] unused;
+    bit slave_error;
+    bit abandoned;
+    fork
+      apb_call(1'b0, address, 32'h0, 4'h0, 1'b0, 32'h0, 32'h0, 1'b0, 1'b0, "cut read", unused, slave_error,
+               abandoned);
+      begin
+        while (!(apb_psel && apb_penable && apb_paddr == address)) begin
+          @(pclk_sample);
+        end
+        repeat (delay) @(negedge pclk);
+        #(0.3);
+        presetn = 1'b0;
+      end
+    join
+    repeat (4) @(negedge pclk);
+    release_with_read(16'h0000, ID_VALUE, "ID read on the first edge after presetn");
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -1198,6 +1285,7 @@ module katla_ula_tb;
     $display("test %s", test);
     case (test)
       "workload": run_workload();
+      "resets": run_resets();
       default: error($sformatf("no test named %s", test));
     endcase
     repeat (20) @(negedge clk);
