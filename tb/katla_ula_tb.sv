@@ -996,11 +996,20 @@ module katla_ula_tb;
     expect_read(window(2, 1, EQUALIZER_BASE, 0), 32'h0, 32'hFFFF_FFFF, 1'b1, "window read with results pending");
     wait (skid_watched);
 
-    // Round robin from slice 2 serves slices 3, 4, 5, 0 and 1. A core reset cuts the report of slice 1 before
-    // its last beat while slice 4 is part way into a slot and the host keeps polling. res_tready is dropped at
-    // once, since its own process may already have run on this edge.
+    // Round robin from slice 2 serves slices 3, 4, 5, 0 and 1, and results stop pending once their report is
+    // out. The STATUS reads run beside the stream, so that they do not delay the cut below. A core reset cuts
+    // the report of slice 1 before its last beat while slice 4 is part way into a slot and the host keeps
+    // polling. res_tready is dropped at once, since its own process may already have run on this edge.
     ready_percent = 30;
     ready_hold = 1'b0;
+    fork
+      begin
+        wait (packets_done[2] == 1);
+        expect_read(slice_register(2, STATUS), 32'h0000_0002, 32'h0000_001F, 1'b0, "slice 2 after its report");
+        wait (packets_done[3] == 2);
+        expect_read(slice_register(3, STATUS), 32'h0000_0000, 32'h0000_001F, 1'b0, "slice 3 after its report");
+      end
+    join_none
     wait_packets(2, 1, 20000, "first slot");
     for (int index = 0; index < SLICES - 2; index++) begin
       wait_packets(order[index], 2, 20000, "second slot");
