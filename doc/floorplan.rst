@@ -132,11 +132,12 @@ the slices' M7 supply pins. Wide metal needs at least 1.0 um of spacing.
 The bumps are 16 um pads on a 50 um pitch a rail, with VSS half a pitch
 from VDD in both directions, and feed the M9 strap segments under them
 (scripts/bump_sources.py writes them from the routed DEF). Sign-off counts
-each slice's power (107 mW from its own run) at its M7 pins along one row
+each slice's power (106 mW from its own run) at its M7 pins along one row
 across the slice's middle. At a 10 um pitch only one VDD strap lay under a
 pad, and the lower slices, whose middle lies halfway between two pad rows,
-dropped 2.57% on VDD and 2.03% on VSS. At a 6 um pitch each pad covers two
-or three straps of its rail, and the drop is 1.35% on VDD and 1.29% on VSS (run T6).
+dropped 2.57% on VDD and 2.04% on VSS (run T5). At a 6 um pitch each pad
+covers two or three straps of its rail, and the drop is 1.33% on VDD and
+1.27% on VSS (run T6).
 
 Clocking
 --------

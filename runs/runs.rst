@@ -165,3 +165,25 @@ router's count at its end. Cell area leaves out taps, fill and decap.
      - 0
      - 15,400
      - slice-route.rst
+   * - T5
+     - ``katla_ula``
+     - d9a495d
+     - ECO, sign-off
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+     - top-route.rst
+   * - T6
+     - ``katla_ula``
+     - 169ae18
+     - ECO, whole sign-off (recorded)
+     - +11.6 (routed check); +11.6 (sign-off, SS)
+     - 0
+     - +12.2 (sign-off, FF)
+     - 0
+     - 0
+     - 2,573 of its own
+     - top-route.rst
