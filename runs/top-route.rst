@@ -91,8 +91,11 @@ strap of the slice's grid that runs over that edge drops a via to the SRAM's
 M4 supply bar whose M4 enclosure starts 37 nm further in. The router's own
 rules allow that gap, and the slice's sign-off, which checked 104 of its
 520 windows, did not sample it. The deck ran on 848 of the top's 4,240
-windows (116 minutes at four cores). Moving bank 5 off that strap is the
-next change, and it needs a new slice layout and whole runs of both levels.
+windows (116 minutes at four cores). In the slice's DEF an M5 strap also
+crosses the pin edge of bin bank 0 (17.71 to 17.83 um, edge at 17.80 um),
+where no window of the deck fell. Clearing the strap pattern from every
+SRAM pin edge is the next change, and it needs a new slice layout and whole
+runs of both levels.
 
 The mutants in that run came from the bench before its second run was
 added (20 of 30, 10 of 20). The bench with the ``resets`` run and the new
