@@ -49,3 +49,7 @@ output_ns = [0.0, 4.5]
 [[goal]]
 figure = "bench_analysis_cycles"
 max = 36000
+
+[[goal]]                       # three slice columns, 10 um channels, 1.5:1, from the RTL freeze
+figure = "die_area_um2"
+max = 421500

@@ -31,3 +31,7 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "bench_analysis_cycles"
 max = 36000
+
+[[goal]]                       # outline at 62% starting utilization, from the RTL freeze
+figure = "die_area_um2"
+max = 51200
