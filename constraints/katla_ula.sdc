@@ -63,8 +63,8 @@ set_output_delay {*}$core -min 0 [get_ports bin_ready]
 # east results
 set_input_delay {*}$core -max 450 [get_ports res_tready]
 set_input_delay {*}$core -min 0 [get_ports res_tready]
-set_output_delay {*}$core -max 450 [get_ports {res_tvalid res_tdata res_tlast}]
-set_output_delay {*}$core -min 0 [get_ports {res_tvalid res_tdata res_tlast}]
+set_output_delay {*}$core -max 450 [get_ports {res_tvalid res_tdata res_tlast res_tuser}]
+set_output_delay {*}$core -min 0 [get_ports {res_tvalid res_tdata res_tlast res_tuser}]
 
 # Scan ports carry no data in functional mode. They get a token outside budget there and stay timed.
 if {$timing_mode eq "shift"} {

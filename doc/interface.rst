@@ -122,6 +122,9 @@ Results (east), AXI4-Stream
    * - ``res_tlast``
      - out
      - Last beat of a slice report
+   * - ``res_tuser``
+     - out
+     - Header beat: high on the first beat of every report, low on user beats
 
 Each report is one packet: a header beat, then two beats for each reported
 user in ascending user order. ``res_tlast`` marks the last beat, which is the
@@ -129,6 +132,13 @@ header itself when no user is reported. ``res_tvalid`` stays high until the
 beat is taken, with the data unchanged. The collector sends the reports of
 waiting slices in round-robin order, starting after the slice it served last
 (slice 0 first after reset). Packets never interleave.
+
+The host finds each report by ``res_tuser``, not by counting beats. A core
+reset cuts a packet short without ``res_tlast``, and the next report's beats
+would otherwise be read as the rest of the cut one. A beat with ``res_tuser``
+high always starts a new report, so a packet that it interrupts is known to be
+cut short and is discarded. Bits 63:56 of a header (``0xA5``) cannot serve as
+the mark, because a user's beat B can carry the same value in ``tau``.
 
 Header beat:
 
@@ -309,6 +319,13 @@ a job is armed, no results are pending, and the held slot is the job's slot.
 - Analysis uses the job up. Results are pending from the end of analysis until
   the collector has taken the report's last beat into its output stage; the
   next analysis of that slice waits for that.
+
+A tag error in the job's own slot ``N`` abandons that slot, so it is never
+held. Capture starts again at slot ``N + 1``, and once that slot is complete
+and held it is newer than the job: the job for ``N`` is missed, and its
+header-only report (slot ``N``, missed flag) also carries the tag error flag.
+Slot ``N + 1`` stays held, so a job for ``N + 1`` then analyzes it, and a job
+for ``N + 2`` releases it.
 
 Scan
 ----

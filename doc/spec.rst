@@ -128,8 +128,9 @@ Per bin ``m`` (0 to 611) of symbol ``s`` (0 to 13) a lane forms:
   the mirror's (for ``m >= 1``).
 - Own entry ``(user B, kind)`` from the map at ``(s, r)``, mirror entry
   ``(user A, kind')`` at ``(s, r')``.
-- An image exists when ``m >= 1`` and ``kind'`` is 1 to 4. Otherwise ``t`` and
-  ``q`` below are zero.
+- An image exists when ``m >= 1`` and ``kind'`` is 1 to 5, so a DMRS element
+  (kind 5) is an image source like a data element. Otherwise ``t`` and ``q``
+  below are zero.
 
 Steps, each on the previous results:
 
@@ -177,8 +178,9 @@ Steps, each on the previous results:
       p   = vi*a - vr*b
       eps = sat16((p * R(n)) >>> (20 - k))
 
-Bins of kind 0 (unallocated or DMRS) and kinds 5 to 7 are processed but
-contribute nothing. The equalizer places each modulation on its grid, so the
+Bins of kind 0 (unallocated), kind 5 (DMRS) and kinds 6 and 7 are processed
+but add nothing to any sums. A DMRS element still has its user, whose
+coefficient removes its image from the mirror bin. The equalizer places each modulation on its grid, so the
 host writes ``W[r]`` for the resource block's modulation.
 
 Sums
@@ -293,8 +295,9 @@ Memory maps
 
 Allocation map (``fakeram7_256x32``), one word per three resource blocks of a
 symbol, at ``17s + r div 3``. Entry ``r mod 3`` sits in bits ``10j+9:10j`` of
-the word (``j = r mod 3``): bits 5:0 user, bits 8:6 kind, bit 9 zero. Bits
-31:30 are zero. Words 238 to 255 are unused.
+the word (``j = r mod 3``): bits 5:0 user, bits 8:6 kind, bit 9 zero. Kind 0
+is unallocated, 1 to 4 are data (QPSK to 256QAM), 5 is DMRS and 6 and 7 are
+unused. Bits 31:30 are zero. Words 238 to 255 are unused.
 
 Corrections (``fakeram_256x64``):
 

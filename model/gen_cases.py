@@ -103,7 +103,7 @@ def make_map(case):
                 entries[symbol][rb] = (user.user, kind)
         for symbol in user.dmrs:
             for rb in user.rbs:
-                entries[symbol][rb] = (user.user, 0)
+                entries[symbol][rb] = (user.user, model.DMRS_KIND)
     return model.pack_map(entries)
 
 
@@ -192,7 +192,7 @@ def case_workload():
     # Kind 7 entries with no signal: processed, never reported.
     users.append(User(45, 1, (49, 50), DATA_SYMBOLS, (), map_kind=7, signal=False))
     return Case("workload", 102, users, random_channel(rng), 90.0,
-                ["ten users, QPSK to 256QAM, DMRS (kind 0) in symbols 2 and 11",
+                ["ten users, QPSK to 256QAM, DMRS (kind 5) in symbols 2 and 11",
                  "user 45 has kind 7 entries only and is not reported"])
 
 

@@ -6,6 +6,8 @@ WORDS = 153
 RBS = 51
 FIT_PASSES = 4
 DATA_KINDS = (1, 2, 3, 4)
+DMRS_KIND = 5
+SOURCE_KINDS = DATA_KINDS + (DMRS_KIND,)
 
 # Bin i has its image at IMAGE_SUM - i. The tests move it to show that a
 # wrong pairing is caught.
@@ -250,7 +252,7 @@ def bin_step(symbol, m, y, y_mirror, own_entry, mirror_entry, w_own, w_mirror,
     user_b, kind = own_entry
     user_a, mirror_kind = mirror_entry
     kc = m - 306
-    image = m >= 1 and mirror_kind in DATA_KINDS
+    image = m >= 1 and mirror_kind in SOURCE_KINDS
     data = kind in DATA_KINDS
     out = {"symbol": symbol, "m": m, "kc": kc, "r": m // 12,
            "r_mirror": (IMAGE_SUM - m) // 12 if m >= 1 else None,

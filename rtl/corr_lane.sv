@@ -471,10 +471,15 @@ module corr_lane #(
     return kind == 3'd1 || kind == 3'd2 || kind == 3'd3 || kind == 3'd4;
   endfunction
 
+  // A DMRS element (kind 5) is an image source like a data element.
+  function automatic logic source_kind(input logic [2:0] kind);
+    return data_kind(kind) || kind == 3'd5;
+  endfunction
+
   assign control_entry.live = bin_active;
   assign control_entry.last = bin_last;
   assign control_entry.kind = own_entry[8:6];
-  assign control_entry.image = bin_index != -10'sd306 && data_kind(mirror_entry[8:6]);
+  assign control_entry.image = bin_index != -10'sd306 && source_kind(mirror_entry[8:6]);
   assign control_entry.own_user = own_entry[5:0];
   assign control_entry.image_user = mirror_entry[5:0];
 

@@ -16,6 +16,7 @@ module katla_ula (
     input  logic         res_tready,
     output logic [63:0]  res_tdata,
     output logic         res_tlast,
+    output logic         res_tuser,
 
     // APB4
     input  logic         apb_psel,
@@ -521,7 +522,8 @@ module katla_ula (
         .res_tvalid (res_tvalid),
         .res_tready (res_tready),
         .res_tdata  (res_tdata),
-        .res_tlast  (res_tlast)
+        .res_tlast  (res_tlast),
+        .res_tuser  (res_tuser)
     );
 
 endmodule

@@ -13,7 +13,8 @@ module report_collector (
     output logic             res_tvalid,
     input  logic             res_tready,
     output logic [63:0]      res_tdata,
-    output logic             res_tlast
+    output logic             res_tlast,
+    output logic             res_tuser
 );
 
     typedef enum logic [2:0] {
@@ -33,6 +34,7 @@ module report_collector (
     logic        push;
     logic [63:0] push_data;
     logic        push_last;
+    logic        push_header;
     logic        space;
 
     // ROUND ROBIN
@@ -222,6 +224,7 @@ module report_collector (
 
     assign push = space && (state == HEADER_OUT || state == BEAT_A_OUT || state == BEAT_B_OUT);
     assign push_last = state != BEAT_A_OUT && beat_last;
+    assign push_header = state == HEADER_OUT;
 
     // OUTPUT STAGE
     // res_tready only steers the output registers, through the same
@@ -229,6 +232,7 @@ module report_collector (
     logic        skid_valid;
     logic [63:0] skid_data;
     logic        skid_last;
+    logic        skid_header;
     logic        advance;
 
     assign space = !skid_valid;
@@ -255,17 +259,21 @@ module report_collector (
         end
     end
 
-    // The last flags are reset, so that res_tlast is never unknown.
+    // The last and header flags are reset, so that they are never unknown.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             res_tlast <= 1'b0;
+            res_tuser <= 1'b0;
             skid_last <= 1'b0;
+            skid_header <= 1'b0;
         end else begin
             if (advance) begin
                 res_tlast <= skid_valid ? skid_last : push_last;
+                res_tuser <= skid_valid ? skid_header : push_header;
             end
             if (!skid_valid) begin
                 skid_last <= push_last;
+                skid_header <= push_header;
             end
         end
     end

@@ -24,6 +24,7 @@ module reset_top_tb;
   logic [5:0] bin_ready;
   logic res_tvalid;
   logic res_tlast;
+  logic res_tuser;
   logic apb_pready;
   logic apb_pslverr;
 
@@ -40,6 +41,7 @@ module reset_top_tb;
     .res_tready  (1'b1),
     .res_tdata   (),
     .res_tlast   (res_tlast),
+    .res_tuser   (res_tuser),
     .apb_psel    (1'b0),
     .apb_penable (1'b0),
     .apb_pwrite  (1'b0),
@@ -61,6 +63,7 @@ module reset_top_tb;
       check_known("bin_ready", bin_ready);
       check_known("res_tvalid", res_tvalid);
       check_known("res_tlast", res_tlast);
+      check_known("res_tuser", res_tuser);
     end
   end
 

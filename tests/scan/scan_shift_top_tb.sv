@@ -37,6 +37,7 @@ module scan_shift_top_tb;
     .res_tready  (1'b1),
     .res_tdata   (),
     .res_tlast   (),
+    .res_tuser   (),
     .apb_psel    (1'b0),
     .apb_penable (1'b0),
     .apb_pwrite  (1'b0),
