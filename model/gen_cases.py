@@ -279,6 +279,20 @@ def case_kind0_only_user():
                  "user 8 mirrors onto user 7 only, so it has no image bins and keeps its coefficient"])
 
 
+def case_twenty_users():
+    rng = random.Random(1001)
+    users = []
+    for index in range(20):
+        users.append(User(3 * index + 1, 1 + index % 4, (2 * index, 2 * index + 1),
+                          phi=rng.uniform(0, 65536),
+                          tau=timing_units(rng.uniform(-10, 10)),
+                          f=frequency_units(rng.uniform(-40, 40)),
+                          image=random_image(rng)))
+    return Case("twenty_users", 1002, users, random_channel(rng), 90.0,
+                ["twenty users on two RBs each (RBs 0 to 39), QPSK to 256QAM in turn",
+                 "DMRS (kind 5) in symbols 2 and 11"])
+
+
 def case_empty():
     rng = random.Random(801)
     unmapped = User(3, 2, tuple(range(model.RBS)), phi=5000.0, in_map=False)
@@ -287,7 +301,8 @@ def case_empty():
 
 
 CASES = [case_workload, case_image_one_user, case_image_three_users, case_image_timing_frequency,
-         case_channel_image, case_one_symbol_user, case_kind0_only_user, case_empty, case_scale_extremes]
+         case_channel_image, case_one_symbol_user, case_kind0_only_user, case_empty, case_scale_extremes,
+         case_twenty_users]
 
 
 # BUILD AND WRITE
