@@ -52,7 +52,13 @@ set_load 10 [all_outputs]
 
 # CLK INTERFACES
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
+# The flat timing check links the slices' registers too, so it names the
+# reference register that these constraints choose for the top alone.
+if {[info exists ::top_reference_pin]} {
+    set core [list -clock clk -reference_pin [get_pins $::top_reference_pin]]
+} else {
+    set core [at_mean_arrival clk]
+}
 
 # west bin streams
 set_input_delay {*}$core -max 360 [get_ports {bin_valid bin_data bin_tag}]

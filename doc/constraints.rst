@@ -142,6 +142,21 @@ scan ports take the same budgets in ``func`` and 5,000 ps in ``shift``, which
 covers the top's 4,000 ps and the band. ``signoff/ula_slice.toml`` holds
 these budgets as the slice's own port limits.
 
+Flat timing
+-----------
+
+The project's own flat check times both routed netlists as one design
+against the top's constraints. The port budgets are the top's, so the flat
+check counts them from the register that the top's constraints choose when
+the top is timed alone, with the slices as their timing views, exactly as
+in the top's sign-off. Left to itself, the mean over every register of the
+flat design also takes in the slices' registers, which the top's tree clocks
+earlier than its own (see doc/floorplan.rst, Clock), and that moves the
+reference about 100 ps earlier than the top's. The check writes the chosen
+register's name in a run of the top alone (``scripts/top_reference.tcl``)
+and hands it to the top's constraints as ``top_reference_pin``, which only
+the flat check sets.
+
 Exceptions
 ----------
 

@@ -89,6 +89,21 @@ its share of 0.5%; at half the pitch it is within its share. The SRAMs' M4
 supply bars are reached from the M5 straps over them. The IR-drop limit is
 shared out as 0.5% in the slice and 2.0% in the top.
 
+Wherever an M5 strap crosses an SRAM, the grid drops an M4 to M5 via onto
+each supply bar under it. A via close to the macro's pin edge breaks the M4
+end-of-line rule (M4.S.2, 40 nm) against the wires that end on the pins: the
+pin shapes end 24 nm inside the edge and the wires that reach them up to
+48 nm, where the supply bars begin. The via's M4 pad therefore has to start
+at least 48 + 40 = 88 nm from the pin edge, and we keep every strap, and so
+every via, 0.1 um clear of it on both sides. Layout T6 had a strap 61 nm
+inside the pin edge of bank 5, which gave 52 such markers in every slice.
+The floorplan reads each macro's pin side from its master and orientation
+and moves the macro along x, from its nominal place and away from the
+row's start, until no strap of the 2.7 um pattern lies within the
+clearance; the banks moved by up to 0.4 um and the channels stay at least
+7 um wide. The floorplan check fails on any M4 to M5 supply via within the
+clearance of a pin edge.
+
 Top
 ---
 

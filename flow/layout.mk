@@ -163,7 +163,8 @@ early: build/ula_slice/3_place.odb build/katla_ula/3_place.odb
 	signoff run signoff/ula_slice.toml --early build/ula_slice/3_place.def --out build/signoff/ula_slice_early
 	signoff run signoff/katla_ula.toml --early build/katla_ula/3_place.def --out build/signoff/katla_ula_early
 
-# The check must refuse a slice floorplan with a bank turned the wrong way.
+# The check must refuse a slice floorplan with a bank turned the wrong way,
+# and one with a supply via at an SRAM pin edge.
 check-floorplan-selftest: build/ula_slice/2_floorplan.odb
 	LEF_FILES="$(TECH_LEF) $(KIT_LEFS) $(SRAM_LEFS)" DEF_FILE=build/ula_slice/2_floorplan.def \
 		BAD_DEF_FILE=build/ula_slice/turned_bank.def openroad -exit tests/cases/floorplan/turn_bank.tcl > build/ula_slice/turned_bank.log 2>&1
@@ -172,6 +173,13 @@ check-floorplan-selftest: build/ula_slice/2_floorplan.odb
 		echo "check-floorplan-selftest: the turned bank passed"; exit 1; fi
 	@grep -q "FAIL nine banks" build/ula_slice/turned_bank_check.log
 	@echo "check-floorplan-selftest: the turned bank failed, as it must"
+	LEF_FILES="$(TECH_LEF) $(KIT_LEFS) $(SRAM_LEFS)" DEF_FILE=build/ula_slice/2_floorplan.def \
+		BAD_DEF_FILE=build/ula_slice/via_at_pin_edge.def openroad -exit tests/cases/floorplan/via_at_pin_edge.tcl > build/ula_slice/via_at_pin_edge.log 2>&1
+	@if LEVEL=ula_slice STAGE=floorplan DEF_FILE=build/ula_slice/via_at_pin_edge.def LEF_FILES="$(TECH_LEF) $(KIT_LEFS) $(SRAM_LEFS)" \
+		openroad -exit scripts/check_floorplan.tcl > build/ula_slice/via_at_pin_edge_check.log 2>&1; then \
+		echo "check-floorplan-selftest: the via at a pin edge passed"; exit 1; fi
+	@grep -q "FAIL no M4 to M5 supply via" build/ula_slice/via_at_pin_edge_check.log
+	@echo "check-floorplan-selftest: the via at a pin edge failed, as it must"
 
 # PICTURES
 pictures: build/ula_slice/6_eco.odb build/katla_ula/6_eco.odb

@@ -68,6 +68,54 @@ proc pins_on {pattern side} {
   return $wrong
 }
 
+# SRAM PIN EDGES
+# The pin edge is the side of the macro that holds its signal pins, found
+# from the master's pins and the instance's orientation.
+proc pin_edge {inst} {
+  set master [$inst getMaster]
+  set west 0
+  set east 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL" && [$mterm getSigType] ne "CLOCK"} {
+      continue
+    }
+    set box [$mterm getBBox]
+    if {[$box xMin] == 0} {
+      incr west
+    } elseif {[$box xMax] == [$master getWidth]} {
+      incr east
+    }
+  }
+  set flipped [expr {[lsearch {MY FN R180 S} [$inst getOrient]] >= 0}]
+  set pins_west [expr {($west >= $east) != $flipped}]
+  set box [$inst getBBox]
+  return [um [expr {$pins_west ? [$box xMin] : [$box xMax]}]]
+}
+proc supply_vias {bottom_layer} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] ne $bottom_layer} {
+          continue
+        }
+        lappend found [list [um [$sbox xMin]] [um [$sbox yMin]] [um [$sbox xMax]] [um [$sbox yMax]]]
+      }
+    }
+  }
+  return $found
+}
+
 # SCAN
 # Port buffers, repair buffers and inverter pairs stand between the scan
 # ports and the flops, so nets are followed through them.
@@ -167,6 +215,29 @@ if {$level eq "ula_slice"} {
     }
   }
   result [expr {$top_of_column <= 150.0}] [format "east column top %.1f um from the far edge (at most 150)" $top_of_column]
+
+  # SUPPLY VIAS AT THE PIN EDGES
+  # No M4 to M5 supply via may lie within the pin-edge clearance of an SRAM,
+  # on either side of the edge (doc/floorplan.rst, Power grid).
+  set clearance 0.1
+  set near {}
+  foreach inst $macros {
+    set edge [pin_edge $inst]
+    set box [$inst getBBox]
+    foreach via [supply_vias M4] {
+      lassign $via via_x0 via_y0 via_x1 via_y1
+      if {$via_y1 <= [um [$box yMin]] || $via_y0 >= [um [$box yMax]]} {
+        continue
+      }
+      if {$via_x1 > $edge - $clearance && $via_x0 < $edge + $clearance} {
+        lappend near [format "%s (pin edge x %.3f): via x %.3f to %.3f" [$inst getName] $edge $via_x0 $via_x1]
+      }
+    }
+  }
+  result [expr {[llength $near] == 0}] [format "no M4 to M5 supply via within %.2f um of an SRAM pin edge (%d found)" $clearance [llength $near]]
+  foreach item [lsort -unique $near] {
+    puts "  $item"
+  }
   set chain_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
 } else {
   set die [$block getDieArea]

@@ -21,22 +21,35 @@ FLAT_STA = sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_t
 
 flat-timing: flat-timing-ss flat-timing-ff
 
-flat-timing-ss: $(FLAT_INPUTS)
+# The port budgets belong to the top, so the flat run takes them from the
+# reference register that the top's constraints choose with the slices as
+# their timing views (doc/constraints.rst, Flat timing).
+TOP_REFERENCE = TOP_NETLIST=build/katla_ula/final.v TOP_SPEF=build/katla_ula/final.spef SDC_FILE=constraints/katla_ula.sdc \
+	sta -no_init -no_splash -exit scripts/top_reference.tcl
+
+build/flat/ss_reference.txt: $(FLAT_INPUTS)
 	@mkdir -p build/flat
+	CORNER=ss LIB_FILES="$(KIT_SLOW_LIBS) $(SRAM_LIBS) build/ula_slice/ula_slice_slow.lib" REFERENCE_FILE=$@ $(TOP_REFERENCE)
+
+build/flat/ff_reference.txt: $(FLAT_INPUTS)
+	@mkdir -p build/flat
+	CORNER=ff LIB_FILES="$(KIT_FAST_LIBS) $(SRAM_LIBS) build/ula_slice/ula_slice_fast.lib" REFERENCE_FILE=$@ $(TOP_REFERENCE)
+
+flat-timing-ss: $(FLAT_INPUTS) build/flat/ss_reference.txt
 	$(FLAT_ENV) TOP_SPEF=build/katla_ula/final.spef CORNER=ss LIB_FILES="$(KIT_SLOW_LIBS) $(SRAM_LIBS)" \
+		REFERENCE_FILE=build/flat/ss_reference.txt \
 		REPORT_FILE=build/flat/ss_paths.rpt $(PYTHON) scripts/own_check.py flat_timing_ss -- $(FLAT_STA)
 
-flat-timing-ff: $(FLAT_INPUTS)
-	@mkdir -p build/flat
+flat-timing-ff: $(FLAT_INPUTS) build/flat/ff_reference.txt
 	$(FLAT_ENV) TOP_SPEF=build/katla_ula/final.spef CORNER=ff LIB_FILES="$(KIT_FAST_LIBS) $(SRAM_LIBS)" \
+		REFERENCE_FILE=build/flat/ff_reference.txt \
 		REPORT_FILE=build/flat/ff_paths.rpt $(PYTHON) scripts/own_check.py flat_timing_ff -- $(FLAT_STA)
 
 # The check must fail on a top SPEF cut short after its first net.
-flat-timing-selftest: $(FLAT_INPUTS)
-	@mkdir -p build/flat
+flat-timing-selftest: $(FLAT_INPUTS) build/flat/ss_reference.txt
 	awk '{ print } /^\*END/ { exit }' build/katla_ula/final.spef > build/flat/top_cut_short.spef
 	@if $(FLAT_ENV) TOP_SPEF=build/flat/top_cut_short.spef CORNER=ss LIB_FILES="$(KIT_SLOW_LIBS) $(SRAM_LIBS)" \
-		REPORT_FILE=build/flat/selftest_paths.rpt $(FLAT_STA) > build/flat/selftest.log 2>&1; then \
+		REFERENCE_FILE=build/flat/ss_reference.txt REPORT_FILE=build/flat/selftest_paths.rpt $(FLAT_STA) > build/flat/selftest.log 2>&1; then \
 		echo "flat-timing-selftest: the top SPEF cut short passed"; exit 1; fi
 	@grep -q "pins on loaded nets have no parasitics" build/flat/selftest.log
 	@echo "flat-timing-selftest: the top SPEF cut short failed, as it must"

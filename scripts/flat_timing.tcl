@@ -102,8 +102,17 @@ if {[llength $missing]} {
 puts "$corner: read the parasitics by [elapsed] s, every loaded net annotated"
 
 # CONSTRAINTS
+# The port budgets count from the register that the top's constraints
+# choose for the top alone, not from the mean over the slices' registers.
+set handle [open $::env(REFERENCE_FILE)]
+set ::top_reference_pin [string trim [read $handle]]
+close $handle
+if {[get_pins -quiet $::top_reference_pin] eq ""} {
+  error "the reference register $::top_reference_pin is not in the flat design"
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+puts "$corner: port budgets count from $::top_reference_pin"
 
 # The SRAM models have a typical view only. The slice's constraints derate
 # them by 10% in place of 5%, and the flat run must do the same.
@@ -194,6 +203,12 @@ if {[dict exists $mean katla_ula] && [dict size $mean] > 1} {
     [expr {[tcl::mathfunc::min {*}$slice_means] - [dict get $mean katla_ula]}] \
     [expr {[tcl::mathfunc::max {*}$slice_means] - [dict get $mean katla_ula]}]]
   puts [format "  spread over all registers: %.1f ps" [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+}
+
+if {[dict exists $mean katla_ula]} {
+  set reference [get_pins $::top_reference_pin]
+  set arrival [expr {([get_property $reference arrival_min_rise] + [get_property $reference arrival_max_rise]) / 2}]
+  puts [format "  reference register at %.1f ps, the top's mean at %.1f ps" $arrival [dict get $mean katla_ula]]
 }
 
 puts "\n$corner: done in [elapsed] s, $failures failures"

@@ -72,6 +72,56 @@ set y0 $margin
 set x1 [expr {$margin + $core_width}]
 set y1 [expr {$margin + $core_height}]
 
+# PIN EDGES AND THE M5 GRID
+# The grid's M5 straps drop vias onto the SRAMs' M4 supply bars wherever
+# they cross them. A via within the pin-edge clearance of a macro's pin edge
+# breaks the M4 end-of-line rule against the pin wires (doc/floorplan.rst,
+# Power grid), so each macro is moved along x, away from its nominal place,
+# until no strap lies within the clearance of its pin edge. The straps are
+# laid by flow/slice/pdn.tcl from the same figures.
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 2.7
+set m5_offset 0.3
+set pin_clearance 0.1
+proc pins_on_west {master} {
+  set west 0
+  set east 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL" && [$mterm getSigType] ne "CLOCK"} {
+      continue
+    }
+    set box [$mterm getBBox]
+    if {[$box xMin] == 0} {
+      incr west
+    } elseif {[$box xMax] == [$master getWidth]} {
+      incr east
+    }
+  }
+  return [expr {$west >= $east}]
+}
+proc edge_clear {edge} {
+  global x0 m5_width m5_spacing m5_pitch m5_offset pin_clearance
+  set first [expr {$x0 + $m5_offset - $m5_width / 2.0}]
+  set last [expr {$first + 2 * $m5_width + $m5_spacing}]
+  set phase [expr {fmod($edge - $first + 100 * $m5_pitch, $m5_pitch)}]
+  set pattern [expr {$last - $first}]
+  return [expr {$phase >= $pattern + $pin_clearance && $phase <= $m5_pitch - $pin_clearance}]
+}
+proc clear_x {inst x orient step} {
+  set master [$inst getMaster]
+  set width [ord::dbu_to_microns [$master getWidth]]
+  set west [expr {[pins_on_west $master] != ($orient eq "MY")}]
+  for {set tries 0} {$tries < 100} {incr tries} {
+    set edge [expr {$west ? $x : $x + $width}]
+    if {[edge_clear $edge]} {
+      return $x
+    }
+    set x [expr {$x + $step}]
+  }
+  error "no place clear of the M5 straps for [$inst getName]"
+}
+
 set x $x0
 set index 0
 foreach bank [macros_of fakeram_256x128] {
@@ -81,7 +131,8 @@ foreach bank [macros_of fakeram_256x128] {
   } else {
     set orient R0
   }
-  place_macro -macro_name [$bank getName] -location [list [snap_up $x 0.054] $y0] -orientation $orient
+  set x [clear_x $bank [snap_up $x 0.054] $orient 0.054]
+  place_macro -macro_name [$bank getName] -location [list $x $y0] -orientation $orient
   set x [expr {$x + $width}]
   if {$index % 2 == 0} {
     set x [expr {$x + $channel}]
@@ -96,35 +147,32 @@ lassign [macros_of fakeram7_64x256] own_sums image_sums
 set sums_width [ord::dbu_to_microns [[$own_sums getMaster] getWidth]]
 set sums_height [ord::dbu_to_microns [[$own_sums getMaster] getHeight]]
 set column_x [snap_down [expr {$x1 - $sums_width}] 0.054]
+set corrections [lindex [macros_of fakeram_256x64] 0]
+while {[clear_x $own_sums $column_x R0 -0.054] != $column_x || [clear_x $corrections $column_x MY -0.054] != $column_x} {
+  set column_x [expr {$column_x - 0.054}]
+}
 place_macro -macro_name [$own_sums getName] -location [list $column_x $y0] -orientation R0
 place_macro -macro_name [$image_sums getName] -location [list $column_x [snap_up [expr {$y0 + $sums_height + 0.1}] 0.27]] -orientation R0
 
-set corrections [lindex [macros_of fakeram_256x64] 0]
 set map [lindex [macros_of fakeram7_256x32] 0]
 set upper_y [snap_up [expr {$y0 + 2 * $sums_height + 0.2}] 0.27]
 set map_width [ord::dbu_to_microns [[$map getMaster] getWidth]]
 set corrections_width [ord::dbu_to_microns [[$corrections getMaster] getWidth]]
 # The corrections memory is mirrored so that it and the map share one pin
 # channel, as the banks do, with neither pin edge against the other macro.
-set map_x [snap_down [expr {$x1 - $map_width}] 0.054]
+set map_x [clear_x $map [snap_down [expr {$x1 - $map_width}] 0.054] R0 -0.054]
 place_macro -macro_name [$map getName] -location [list $map_x $upper_y] -orientation R0
 place_macro -macro_name [$corrections getName] -location [list $column_x $upper_y] -orientation MY
 
 # CHANNEL BLOCKAGES
 # The pin channels carry the bank buses south on M5, so the placer keeps
 # logic out of them. Repair can still put hold buffers there.
-set x $x0
-set index 0
-foreach bank [macros_of fakeram_256x128] {
-  set x [expr {$x + [ord::dbu_to_microns [[$bank getMaster] getWidth]]}]
-  if {$index % 2 == 0} {
-    set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x] [ord::microns_to_dbu $y0] [ord::microns_to_dbu [expr {$x + $channel}]] [ord::microns_to_dbu $bank_row_top]]
-    $blockage setSoft
-    set x [expr {$x + $channel}]
-  } else {
-    set x [expr {$x + $back_gap}]
-  }
-  incr index
+set banks [macros_of fakeram_256x128]
+for {set index 0} {$index + 1 < [llength $banks]} {incr index 2} {
+  set left [[lindex $banks $index] getBBox]
+  set right [[lindex $banks [expr {$index + 1}]] getBBox]
+  set blockage [odb::dbBlockage_create $block [$left xMax] [$left yMin] [$right xMin] [ord::microns_to_dbu $bank_row_top]]
+  $blockage setSoft
 }
 
 # TAPS
