@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and worked from the requirements and the plan alone. Each finding below was
-shown by a concrete failing case, and the plan was changed before the RTL was
-written. A second reading of the plan added S1 and S2. The last column names
-the bench run or layout run that covers the finding (bench runs are the
+Each finding below was raised against the plan with a concrete failing case.
+O1 to B5 were settled before the RTL was written, S1 and S2 came from a
+second reading of the plan, and S3 to S5 were settled after the RTL freeze,
+with this table as the reason for the change. The last column names the
+bench run or layout run that covers the finding (bench runs are the
 ``+test=`` names of the two testbenches, layout runs those of runs/).
 
 .. list-table::

@@ -58,7 +58,7 @@ far (south) edge takes the bin store:
   mirrored about their pin edges (bank 0 MY, bank 1 R0, bank 2 MY and so on),
   so two banks share each pin channel. The five channels are 7 um wide, banks
   placed back to back keep 0.54 um apart (their M4 supply bars end 48 nm
-  from the macro edge), and the row is 187.7 um long. A soft placement blockage keeps logic out of the
+  from the macro edge), and the row is 182.0 um long. A soft placement blockage keeps logic out of the
   channels, whose M5 tracks carry the 1,152 read-data bits south, over the
   banks (which obstruct M1 to M4 only) and out into the logic.
 - The two sums memories stand in an east column from the south edge, R0 so
@@ -100,8 +100,8 @@ inside the pin edge of bank 5, which gave 52 such markers in every slice.
 The floorplan reads each macro's pin side from its master and orientation
 and moves the macro along x, from its nominal place and away from the
 row's start, until no strap of the 2.7 um pattern lies within the
-clearance; the banks moved by up to 0.4 um and the channels stay at least
-7 um wide. The floorplan check fails on any M4 to M5 supply via within the
+clearance. The banks moved east by 0.16 to 1.46 um and the east column
+west by 0.70 um, and every channel stays at least 7 um wide. The floorplan check fails on any M4 to M5 supply via within the
 clearance of a pin edge.
 
 Top
@@ -174,6 +174,15 @@ insertion delay (275 to 292 ps), so the tree places the top's registers
 about that much after the slices' pins, and the port registers of the west
 bin streams and of the east ports sit at one latency. ``pclk`` has a tree
 of its own at the east end.
+
+The tree builder balances the latest slice clock pins with the top's
+registers but left the others early: in the flat timing of the layout
+before this step, at SS, the registers of slices 1, 2 and 5 ran 28 ps and
+those of slice 4 58 ps ahead of the top's own, while slices 0 and 3 matched
+them within 1 ps. After the tree is built, the top therefore measures each
+slice clock pin at the slow corner and puts delay buffers (BUFx4) in front
+of every pin that is more than half a buffer's delay earlier than the latest
+one.
 
 In the slice, the SRAM clock pins leave the clock while the tree is built
 and then hang on the nearest leaf of the register tree through a buffer

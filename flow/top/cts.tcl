@@ -50,6 +50,50 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
+# SLICE CLOCK BALANCE
+# The tree builder takes each slice's insertion delay from its timing view
+# and balances the latest slice clock pins with the top's registers, but
+# reaches the others up to 60 ps earlier, so their registers run ahead of
+# the top's. Delay buffers in front of those pins bring each to the latest
+# one at the slow corner, to within half a buffer's delay.
+proc slow_arrival {pin_name} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 6 [get_pins $pin_name]]
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no slow-corner arrival of clk at $pin_name"
+  }
+  return [expr {($early + $late) / 2}]
+}
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ula_slice"} {
+    lappend slices $inst
+  }
+}
+set target [tcl::mathfunc::max {*}[lmap inst $slices {slow_arrival "[$inst getName]/clk"}]]
+set delay_cell BUFx4_ASAP7_75t_R
+set added 0
+foreach inst $slices {
+  set pin_name "[$inst getName]/clk"
+  set box [[$inst findITerm clk] getBBox]
+  set outward [expr {[$box yCenter] > [[$inst getBBox] yCenter] ? 1.0 : -1.0}]
+  set location [list [ord::dbu_to_microns [$box xCenter]] [expr {[ord::dbu_to_microns [$box yCenter]] + $outward}]]
+  set before [slow_arrival $pin_name]
+  set step 40.0
+  for {set count 0} {$count < 8 && $target - [slow_arrival $pin_name] > $step / 2} {incr count} {
+    set last [slow_arrival $pin_name]
+    insert_buffer -buffer_cell $delay_cell -load_pins [list $pin_name] -location $location \
+      -buffer_name slice_clock_delay -net_name slice_clock_delay_net
+    incr added
+    estimate_parasitics -placement
+    set step [expr {[slow_arrival $pin_name] - $last}]
+  }
+  puts [format "slice clock: %s from %.1f to %.1f ps, target %.1f ps" $pin_name $before [slow_arrival $pin_name] $target]
+}
+puts "slice clock: $added delay buffers"
+detailed_placement
+
 # REPAIR
 repair_design
 repair_timing -setup -repair_tns 100
