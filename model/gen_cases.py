@@ -293,6 +293,16 @@ def case_twenty_users():
                  "DMRS (kind 5) in symbols 2 and 11"])
 
 
+def case_dmrs_image():
+    user_a = User(10, 2, (50,), symbols=tuple(s for s in ALL_SYMBOLS if s != 4), dmrs=(4,), phi=7000.0,
+                  tau=timing_units(3.0), f=frequency_units(-15.0), image=complex(0.05, 0.0))
+    user_b = User(11, 1, (0,), symbols=ALL_SYMBOLS, dmrs=(), phi=52000.0, tau=timing_units(-2.0),
+                  f=frequency_units(12.0))
+    return Case("dmrs_image", 1101, [user_a, user_b], random_channel(random.Random(1102)), 90.0,
+                ["user 10 on RB 50 sends DMRS (kind 5) in symbol 4 and 16QAM in the others,",
+                 "with an image of 0.05 onto user 11, which sends QPSK on RB 0 in every symbol"])
+
+
 def case_empty():
     rng = random.Random(801)
     unmapped = User(3, 2, tuple(range(model.RBS)), phi=5000.0, in_map=False)
@@ -302,7 +312,7 @@ def case_empty():
 
 CASES = [case_workload, case_image_one_user, case_image_three_users, case_image_timing_frequency,
          case_channel_image, case_one_symbol_user, case_kind0_only_user, case_empty, case_scale_extremes,
-         case_twenty_users]
+         case_twenty_users, case_dmrs_image]
 
 
 # BUILD AND WRITE

@@ -163,6 +163,38 @@ def test_special_users():
     assert result["users"] == [] and result["res_user_beats"] == []
 
 
+def without_dmrs_kind(map_words):
+    # The same map with every DMRS entry written as kind 0, as maps were before DMRS had a kind of its own.
+    words = []
+    for word in map_words:
+        for entry in range(3):
+            if (word >> (10 * entry + 6)) & 7 == model.DMRS_KIND:
+                word &= ~(7 << (10 * entry + 6))
+        words.append(word)
+    return words
+
+
+def test_dmrs_image_source():
+    case = case_by_name("dmrs_image")
+    map_words, corr_words, bins, result = gen_cases.build(case)
+    old_map = without_dmrs_kind(map_words)
+    assert sum(old != new for old, new in zip(old_map, map_words)) == 1
+    old = model.analyze_slot(bins, old_map, corr_words)
+    assert result["users"] == old["users"] == [10, 11]
+
+    # User 10's DMRS in symbol 4 adds nothing to its own sums, whatever its kind
+    assert result["evm"][10] == old["evm"][10]
+    assert (result["slice_user_beats"][0] >> 34) & 0x3FFF == 13 * 12
+
+    # As kind 0 the DMRS image stays in user 11, about 0.05 / sqrt(14) rms
+    evm = result["evm"][11] / 65536
+    old_evm = old["evm"][11] / 65536
+    left = math.sqrt(old_evm ** 2 - evm ** 2)
+    assert evm < 0.011
+    assert old_evm > 1.4 * evm
+    assert 0.010 < left < 0.016
+
+
 @pytest.mark.parametrize("make_case", gen_cases.CASES, ids=lambda make_case: make_case().name)
 def test_datasets_current(make_case):
     case = make_case()
