@@ -675,19 +675,20 @@ module ula_slice_tb;
     $display("FIGURE analysis_cycles %0d", worst);
   endtask
 
-  // The image cases one after another, each on its own map. User 21 of the last is renamed 4, so that image
-  // owners 4 and 20 differ in address bit 4 of the image sums alone.
+  // The image cases one after another, each on its own map. User 21 of channel_image is renamed 4, so that image
+  // owners 4 and 20 differ in address bit 4 of the image sums alone. In dmrs_image the DMRS of user 10 is an image
+  // source for user 11.
   task automatic run_images();
-    string names [4];
-    names = '{"image_one_user", "image_three_users", "image_timing_frequency", "channel_image"};
-    for (int set = 0; set < 4; set++) begin
+    string names [5];
+    names = '{"image_one_user", "image_three_users", "image_timing_frequency", "channel_image", "dmrs_image"};
+    for (int set = 0; set < 5; set++) begin
       load_dataset(set, names[set]);
     end
     rename_user(3, 21, 4);
     reset_slice();
     ready_percent = 60;
     stream_gap_percent = 5;
-    for (int set = 0; set < 4; set++) begin
+    for (int set = 0; set < 5; set++) begin
       load_slice(set);
       analyze(set, set, 1'b0, 0, set[0], set_name[set]);
       expect_final_words(set, set_users[set]);
