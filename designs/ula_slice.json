@@ -56,6 +56,7 @@
       "+test=faults",
       "+test=backpressure",
       "+test=jobs",
+      "+test=tag_job",
       "+test=reset",
       "+test=saturation"
     ]

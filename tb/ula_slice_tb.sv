@@ -974,6 +974,67 @@ module ula_slice_tb;
     expect_reports_done("jobs");
   endtask
 
+  // TAG ERROR IN THE JOB'S OWN SLOT
+  // Beat 100 of symbol 5 is lost in the job's slot, so the slot is abandoned and the next one is held. The job is
+  // missed once that slot is complete, and the held slot is then analyzed by a job of its own or released by a
+  // later one.
+  task automatic run_tag_job();
+    int lost;
+    lost = 5 * SYMBOL_BEATS + 100;
+    load_dataset(0, "image_three_users");
+    load_dataset(1, "channel_image");
+    load_dataset(2, "image_one_user");
+    reset_slice();
+    expect_idle_after_reset();
+    stream_gap_percent = 10;
+    ready_percent = 70;
+    load_slice(0);
+
+    // Slot 0 abandoned at the lost beat
+    arm_job(0);
+    queue_slot(0, FAULT_DROP, lost, 16'h0, 1'b0);
+    wait_stream_idle(20000);
+    expect_state("slot 0 abandoned", 0, 0, 0, 0, 1, -1, 0, 0, 0, 0, 1, 0);
+    if (header_edge.size() != 0) begin
+      error("a report started before the slot after the tag error was complete");
+    end
+
+    // Slot 1 held; the job for slot 0 is missed only then
+    expect_packet(header(0, 1'b1, 1'b1, 0, 0, 0), 0);
+    queue_good_slot(1, 1'b1);
+    wait_packets(1, 20000, "missed job for slot 0");
+    if (slot_end_edge.size() != 1 || header_edge.size() != 1 || header_edge[0] <= slot_end_edge[0]) begin
+      error("the missed report for slot 0 was offered before slot 1 was complete");
+    end
+    expect_state("slot 1 held after the missed job", 0, 1, 0, 0, 0, 1, 1, 0, 0, 0, 1, 1);
+
+    // The held slot analyzed with its own map and corrections
+    load_slice(1);
+    arm_job(1);
+    expect_packet(header(0, 1'b0, 1'b0, 1, set_users[1], 0), 1);
+    wait_packets(2, 60000, "report of the held slot 1");
+    expect_state("after slot 1", 0, 0, 0, 0, 0, -1, 1, 1, 0, 0, 1, 1);
+    expect_final_words(1, set_users[1]);
+
+    // Slot 2 lost the same way; the held slot 3 is released by a job for slot 4
+    load_slice(2);
+    arm_job(2);
+    queue_slot(0, FAULT_DROP, lost, 16'h0, 1'b0);
+    wait_stream_idle(20000);
+    expect_state("slot 2 abandoned", 0, 0, 0, 0, 1, -1, 2, 2, 0, 0, 2, 1);
+    expect_packet(header(0, 1'b1, 1'b1, 2, 0, 0), 0);
+    queue_good_slot(1, 1'b0);
+    wait_packets(3, 20000, "missed job for slot 2");
+    expect_state("slot 3 held after the missed job", 0, 1, 0, 0, 0, 3, 3, 2, 0, 0, 2, 2);
+    arm_job(4);
+    expect_state("slot 3 released", 0, 0, 0, 0, 1, -1, 3, 4, 0, 1, 2, 2);
+    expect_packet(header(0, 1'b0, 1'b0, 4, set_users[2], 0), 2);
+    queue_good_slot(2, 1'b1);
+    wait_packets(4, 60000, "report of slot 4");
+    expect_state("after slot 4", 0, 0, 0, 0, 0, -1, 4, 4, 0, 1, 2, 2);
+    expect_reports_done("tag error in the job's slot");
+  endtask
+
   // Reset during a report and part way into a slot; the memories keep their contents.
   task automatic run_reset();
     load_dataset(0, "image_timing_frequency");
@@ -1029,6 +1090,7 @@ module ula_slice_tb;
       "faults": run_faults();
       "backpressure": run_backpressure();
       "jobs": run_jobs();
+      "tag_job": run_tag_job();
       "saturation": run_saturation();
       "reset": run_reset();
       default: error($sformatf("no test named %s", test));
