@@ -1,0 +1,123 @@
+# HAND-OFF VIEWS
+# Both levels' views go to build/views/<level>/, from the routed databases.
+# The slice's abstract and timing views are those the top is built on.
+SLICE_VIEWS_DIR := build/views/ula_slice
+TOP_VIEWS_DIR := build/views/katla_ula
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+LIB_slow = $(KIT_SLOW_LIBS)
+LIB_typical = $(KIT_TYPICAL_LIBS)
+LIB_fast = $(KIT_FAST_LIBS)
+
+SLICE_VIEW_FILES := $(addprefix $(SLICE_VIEWS_DIR)/ula_slice, .gds .lef .v _pg.v .spef \
+	$(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc))
+TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS_DIR)/katla_ula, .gds .lef .v _pg.v .spef \
+	$(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc))
+
+.PHONY: views views-check views-check-selftest port-timing
+
+views: $(SLICE_VIEW_FILES) $(TOP_VIEW_FILES)
+	@ls -l $(SLICE_VIEWS_DIR) $(TOP_VIEWS_DIR)
+
+# SLICE
+$(SLICE_VIEWS_DIR)/ula_slice.gds: build/ula_slice/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(SLICE_VIEWS_DIR)/ula_slice.v: build/ula_slice/final.gds
+	@mkdir -p $(@D)
+	cp build/ula_slice/final.v $@
+
+$(SLICE_VIEWS_DIR)/ula_slice.lef: build/ula_slice/ula_slice.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(SLICE_VIEWS_DIR)/ula_slice_%.lib: build/ula_slice/ula_slice.lef
+	@mkdir -p $(@D)
+	cp build/ula_slice/ula_slice_$*.lib $@
+
+# The kit has one set of extraction rules, so the view sessions' SPEFs differ
+# only in rounding, and the slow session's is handed off.
+$(SLICE_VIEWS_DIR)/ula_slice.spef: build/ula_slice/ula_slice.lef
+	@mkdir -p $(@D)
+	cp build/ula_slice/views_slow.spef $@
+
+$(SLICE_VIEWS_DIR)/ula_slice_pg.v: build/ula_slice/6_eco.odb flow/views/netlist.tcl
+	@mkdir -p $(@D)
+	$(SLICE_LAYOUT_ENV) LEVEL=ula_slice VIEW_DIR=$(@D) \
+		$(call layout_step,flow/views/netlist.tcl,build/ula_slice/views_netlist.log)
+
+$(SLICE_VIEWS_DIR)/ula_slice_%.sdc: build/ula_slice/ula_slice.lef flow/views/mode.tcl constraints/ula_slice.sdc
+	@mkdir -p $(@D)
+	$(SLICE_LAYOUT_ENV) LEVEL=ula_slice VIEW_DIR=$(@D) VIEW_MODE=$* SPEF_FILE=build/ula_slice/views_slow.spef \
+		$(call layout_step,flow/views/mode.tcl,build/ula_slice/views_$*.log)
+
+# TOP
+# The top's timing views are written from a copy of its SDC without the
+# driving cells, one corner a session, on the slice's view of that corner.
+build/katla_ula/views.sdc: constraints/katla_ula.sdc scripts/view_sdc.py
+	$(PYTHON) scripts/view_sdc.py --drop set_driving_cell -- $< $@
+
+$(TOP_VIEWS_DIR)/katla_ula_%.lib: build/katla_ula/6_eco.odb build/katla_ula/views.sdc flow/views/top.tcl build/ula_slice/ula_slice.lef
+	@mkdir -p $(@D)
+	$(TOP_LAYOUT_ENV) LIB_FILES="$(LIB_$*) build/ula_slice/ula_slice_$*.lib" SDC_FILE=build/katla_ula/views.sdc \
+		VIEW_CORNER=$* VIEW_DIR=$(@D) $(call layout_step,flow/views/top.tcl,build/katla_ula/views_$*.log)
+
+# The abstract is closed on every layer in use. The supply pins are then cut
+# down to the M9 straps, and the keep-out is opened on the layers that the
+# layout leaves free over it.
+$(TOP_VIEWS_DIR)/katla_ula.lef: $(TOP_VIEWS_DIR)/katla_ula_slow.lib scripts/top_abstract.py build/katla_ula/final.gds
+	$(KLAYOUT_PYTHON) scripts/top_abstract.py --tech-lef $(TECH_LEF) --def build/katla_ula/final.def \
+		--gds build/katla_ula/final.gds --supply-layer M9 build/katla_ula/abstract_closed.lef $@
+
+$(TOP_VIEWS_DIR)/katla_ula.spef: $(TOP_VIEWS_DIR)/katla_ula_slow.lib
+	cp build/katla_ula/views_slow.spef $@
+
+$(TOP_VIEWS_DIR)/katla_ula.gds: build/katla_ula/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_VIEWS_DIR)/katla_ula.v: build/katla_ula/final.gds
+	@mkdir -p $(@D)
+	cp build/katla_ula/final.v $@
+
+$(TOP_VIEWS_DIR)/katla_ula_pg.v: build/katla_ula/6_eco.odb flow/views/netlist.tcl
+	@mkdir -p $(@D)
+	$(TOP_LAYOUT_ENV) LEVEL=katla_ula VIEW_DIR=$(@D) \
+		$(call layout_step,flow/views/netlist.tcl,build/katla_ula/views_netlist.log)
+
+$(TOP_VIEWS_DIR)/katla_ula_%.sdc: $(TOP_VIEWS_DIR)/katla_ula_slow.lib flow/views/mode.tcl constraints/katla_ula.sdc
+	$(TOP_LAYOUT_ENV) LEVEL=katla_ula VIEW_DIR=$(@D) VIEW_MODE=$* SPEF_FILE=build/katla_ula/views_slow.spef \
+		$(call layout_step,flow/views/mode.tcl,build/katla_ula/views_$*.log)
+
+# READ-BACK
+# The abstracts and timing views go into a fresh database beside the routed
+# DEF, and the GDS through the merge's reader. Scan enable is held by case
+# analysis in the views' mode, and the ignored tag bits, APB protection and
+# byte address bits are unread, so these have no arcs. The resets' hold
+# check is cut.
+SLICE_VIEW_CHECK = CELL=ula_slice TECH_LEF=$(TECH_LEF) LEF_FILES="$(KIT_LEFS) $(SRAM_LEFS)" \
+	DEF_FILE=build/ula_slice/final.def VIEW_LIBS="$(VIEW_CORNERS:%=$(SLICE_VIEWS_DIR)/ula_slice_%.lib)" \
+	NO_ARCS="scan_en bin_tag[13] bin_tag[14] bin_tag[15]"
+TOP_VIEW_CHECK = CELL=katla_ula TECH_LEF=$(TECH_LEF) LEF_FILES="$(KIT_LEFS) $(SLICE_VIEWS_DIR)/ula_slice.lef" \
+	DEF_FILE=build/katla_ula/final.def VIEW_LIBS="$(VIEW_CORNERS:%=$(TOP_VIEWS_DIR)/katla_ula_%.lib)" KEEPOUT=1 \
+	NO_ARCS="scan_en apb_pprot* apb_paddr[0] apb_paddr[1]" SETUP_ONLY="rst_n presetn"
+
+views-check: $(SLICE_VIEW_FILES) $(TOP_VIEW_FILES)
+	$(SLICE_VIEW_CHECK) VIEW_LEF=$(SLICE_VIEWS_DIR)/ula_slice.lef openroad -no_splash -exit scripts/check_views.tcl
+	$(TOP_VIEW_CHECK) VIEW_LEF=$(TOP_VIEWS_DIR)/katla_ula.lef openroad -no_splash -exit scripts/check_views.tcl
+	$(KLAYOUT_PYTHON) scripts/check_gds.py --cell ula_slice --def build/ula_slice/final.def --black-box 'fakeram*' \
+		$(SLICE_VIEWS_DIR)/ula_slice.gds
+	$(KLAYOUT_PYTHON) scripts/check_gds.py --cell katla_ula --def build/katla_ula/final.def --black-box 'fakeram*' \
+		$(TOP_VIEWS_DIR)/katla_ula.gds
+
+# The read-back must refuse a top abstract without res_tuser and with clk
+# moved by a micrometre.
+views-check-selftest: $(TOP_VIEW_FILES)
+	$(PYTHON) tests/cases/views/spoil_abstract.py $(TOP_VIEWS_DIR)/katla_ula.lef build/katla_ula/spoiled.lef
+	@if $(TOP_VIEW_CHECK) VIEW_LEF=build/katla_ula/spoiled.lef VIEW_LIBS=$(TOP_VIEWS_DIR)/katla_ula_slow.lib \
+		openroad -no_splash -exit scripts/check_views.tcl > build/katla_ula/spoiled_check.log 2>&1; then \
+		echo "views-check-selftest: the spoiled abstract passed"; exit 1; fi
+	@grep -q "FAIL pin res_tuser is in the layout, not in the abstract" build/katla_ula/spoiled_check.log
+	@grep -q "FAIL pin clk: abstract" build/katla_ula/spoiled_check.log
+	@echo "views-check-selftest: the spoiled abstract failed, as it must"
