@@ -121,3 +121,28 @@ views-check-selftest: $(TOP_VIEW_FILES)
 	@grep -q "FAIL pin res_tuser is in the layout, not in the abstract" build/katla_ula/spoiled_check.log
 	@grep -q "FAIL pin clk: abstract" build/katla_ula/spoiled_check.log
 	@echo "views-check-selftest: the spoiled abstract failed, as it must"
+
+# PORT TIMING
+# The top's Liberty view against the routed top under sign-off conditions
+# (drivers, loads, derates), at the slow and fast corners, from the clock
+# pin with zero port delays.
+PORT_SDC := build/katla_ula/ports.sdc
+PORT_TIMING = TECH_LEF=$(TECH_LEF) LEF_FILES="$(KIT_LEFS) $(SLICE_VIEWS_DIR)/ula_slice.lef" \
+	DEF_FILE=build/katla_ula/final.def SPEF_FILE=$(TOP_VIEWS_DIR)/katla_ula.spef SDC_FILE=$(PORT_SDC)
+
+port-timing: $(TOP_VIEWS_DIR)/port_timing_slow.txt $(TOP_VIEWS_DIR)/port_timing_fast.txt
+
+$(PORT_SDC): constraints/katla_ula.sdc scripts/view_sdc.py
+	$(PYTHON) scripts/view_sdc.py --drop set_input_delay set_output_delay -- $< $@
+
+build/katla_ula/view_wrapper.v: $(TOP_VIEWS_DIR)/katla_ula.v scripts/port_wrapper.py
+	$(PYTHON) scripts/port_wrapper.py $< $@
+
+$(TOP_VIEWS_DIR)/port_timing_%.txt: $(TOP_VIEW_FILES) $(PORT_SDC) build/katla_ula/view_wrapper.v scripts/port_timing.tcl scripts/compare_ports.py
+	$(PORT_TIMING) SIDE=layout LIB_FILES="$(LIB_$*) $(SLICE_VIEWS_DIR)/ula_slice_$*.lib" REPORT_FILE=build/katla_ula/ports_layout_$*.tsv \
+		openroad -no_splash -exit scripts/port_timing.tcl > build/katla_ula/ports_layout_$*.log 2>&1 || (tail -n 20 build/katla_ula/ports_layout_$*.log; exit 1)
+	$(PORT_TIMING) SIDE=view LIB_FILES="$(LIB_$*) $(TOP_VIEWS_DIR)/katla_ula_$*.lib" WRAPPER=build/katla_ula/view_wrapper.v VIEW_LEF=$(TOP_VIEWS_DIR)/katla_ula.lef \
+		REPORT_FILE=build/katla_ula/ports_view_$*.tsv \
+		openroad -no_splash -exit scripts/port_timing.tcl > build/katla_ula/ports_view_$*.log 2>&1 || (tail -n 20 build/katla_ula/ports_view_$*.log; exit 1)
+	$(PYTHON) scripts/compare_ports.py --title "katla_ula port timing, $* corner, mode func" --period clk=904.22 --period pclk=10000 \
+		--setup-uncertainty 27 --hold-uncertainty 8 build/katla_ula/ports_layout_$*.tsv build/katla_ula/ports_view_$*.tsv $@
