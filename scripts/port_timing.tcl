@@ -63,4 +63,9 @@ foreach port [get_ports *] {
   puts $handle "$name\t[get_property $port direction]\t$clock\t[worst max $port]\t[worst min $port]"
 }
 close $handle
+
+# The port budgets of the SDC count from these arrivals.
+if {$::env(SIDE) eq "layout"} {
+  puts [format "port_timing: mean register clock arrival, clk %.1f ps, pclk %.1f ps" [mean_clock_arrival clk] [mean_clock_arrival pclk]]
+}
 puts "port_timing: $::env(SIDE) side written to $::env(REPORT_FILE)"
