@@ -146,3 +146,17 @@ $(TOP_VIEWS_DIR)/port_timing_%.txt: $(TOP_VIEW_FILES) $(PORT_SDC) build/katla_ul
 		openroad -no_splash -exit scripts/port_timing.tcl > build/katla_ula/ports_view_$*.log 2>&1 || (tail -n 20 build/katla_ula/ports_view_$*.log; exit 1)
 	$(PYTHON) scripts/compare_ports.py --title "katla_ula port timing, $* corner, mode func" --period clk=904.22 --period pclk=10000 \
 		--setup-uncertainty 27 --hold-uncertainty 8 build/katla_ula/ports_layout_$*.tsv build/katla_ula/ports_view_$*.tsv $@
+
+# TABLES
+# The pin table of the integration notes is generated from the routed top and
+# committed; the unit tables come from the synthesized netlists.
+.PHONY: pin-table unit-cells
+
+pin-table: build/katla_ula/final.gds scripts/pin_table.py
+	$(PYTHON) scripts/pin_table.py --title "katla_ula signal pins" build/katla_ula/final.def doc/katla_ula_pins.rst
+
+unit-cells: build/ula_slice/synth.v build/katla_ula/synth.v scripts/unit_cells.py
+	$(PYTHON) scripts/unit_cells.py --level ula_slice build/ula_slice/synth.v --lib $(KIT_SLOW_LIBS) $(SRAM_LIBS) \
+		| tee build/ula_slice/unit_cells.txt
+	$(PYTHON) scripts/unit_cells.py --level katla_ula build/katla_ula/synth.v --lib $(KIT_SLOW_LIBS) build/ula_slice/ula_slice_slow.lib \
+		| tee build/katla_ula/unit_cells.txt

@@ -39,8 +39,11 @@ def spacings(path):
     found = {}
     for name, body in re.findall(r"^LAYER (\S+)\s*\n(.*?)^END \1", open(path).read(), re.M | re.S):
         match = re.search(r"^\s*SPACING ([\d.]+) ;", body, re.M)
-        if match:
-            found[name] = float(match.group(1))
+        # Wide straps need up to 1.0 um beside a long parallel run. The abstract keeps the least spacing, which
+        # is what a via dropping through a gap between straps needs.
+        table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH[^\n]*\n\s*WIDTH 0\.0 ([\d.]+)", body)
+        if match or table:
+            found[name] = float((match or table).group(1))
     return found
 
 
