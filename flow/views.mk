@@ -103,6 +103,14 @@ TOP_VIEW_CHECK = CELL=katla_ula TECH_LEF=$(TECH_LEF) LEF_FILES="$(KIT_LEFS) $(SL
 	DEF_FILE=build/katla_ula/final.def VIEW_LIBS="$(VIEW_CORNERS:%=$(TOP_VIEWS_DIR)/katla_ula_%.lib)" KEEPOUT=1 \
 	NO_ARCS="scan_en apb_pprot* apb_paddr[0] apb_paddr[1]" SETUP_ONLY="rst_n presetn"
 
+# The netlists, SPEFs and mode SDCs are read back and timed at the slow corner.
+NETLIST_CHECK = openroad -threads $(LAYOUT_THREADS) -no_splash -exit scripts/check_netlist_views.tcl
+SLICE_NETLIST_CHECK = CELL=ula_slice TECH_LEF=$(TECH_LEF) LEF_FILES="$(KIT_LEFS) $(SRAM_LEFS)" \
+	LIB_FILES="$(KIT_SLOW_LIBS) $(SRAM_LIBS)" NETLIST=$(SLICE_VIEWS_DIR)/ula_slice.v SPEF_FILE=$(SLICE_VIEWS_DIR)/ula_slice.spef
+TOP_NETLIST_CHECK = CELL=katla_ula TECH_LEF=$(TECH_LEF) LEF_FILES="$(KIT_LEFS) $(SLICE_VIEWS_DIR)/ula_slice.lef" \
+	LIB_FILES="$(KIT_SLOW_LIBS) $(SLICE_VIEWS_DIR)/ula_slice_slow.lib" NETLIST=$(TOP_VIEWS_DIR)/katla_ula.v \
+	SPEF_FILE=$(TOP_VIEWS_DIR)/katla_ula.spef
+
 views-check: $(SLICE_VIEW_FILES) $(TOP_VIEW_FILES)
 	$(SLICE_VIEW_CHECK) VIEW_LEF=$(SLICE_VIEWS_DIR)/ula_slice.lef openroad -no_splash -exit scripts/check_views.tcl
 	$(TOP_VIEW_CHECK) VIEW_LEF=$(TOP_VIEWS_DIR)/katla_ula.lef openroad -no_splash -exit scripts/check_views.tcl
@@ -110,9 +118,16 @@ views-check: $(SLICE_VIEW_FILES) $(TOP_VIEW_FILES)
 		$(SLICE_VIEWS_DIR)/ula_slice.gds
 	$(KLAYOUT_PYTHON) scripts/check_gds.py --cell katla_ula --def build/katla_ula/final.def --black-box 'fakeram*' \
 		$(TOP_VIEWS_DIR)/katla_ula.gds
+	$(foreach mode,$(VIEW_MODES),$(SLICE_NETLIST_CHECK) SDC_FILE=$(SLICE_VIEWS_DIR)/ula_slice_$(mode).sdc $(NETLIST_CHECK) \
+		> build/ula_slice/views_check_$(mode).log 2>&1 || (tail -n 20 build/ula_slice/views_check_$(mode).log; exit 1); \
+		grep "^netlist view" build/ula_slice/views_check_$(mode).log;)
+	$(foreach mode,$(VIEW_MODES),$(TOP_NETLIST_CHECK) SDC_FILE=$(TOP_VIEWS_DIR)/katla_ula_$(mode).sdc $(NETLIST_CHECK) \
+		> build/katla_ula/views_check_$(mode).log 2>&1 || (tail -n 20 build/katla_ula/views_check_$(mode).log; exit 1); \
+		grep "^netlist view" build/katla_ula/views_check_$(mode).log;)
 
 # The read-back must refuse a top abstract without res_tuser and with clk
-# moved by a micrometre.
+# moved by a micrometre, a top GDS with M3 in the keep-out, and a top SPEF
+# cut short after its first net.
 views-check-selftest: $(TOP_VIEW_FILES)
 	$(PYTHON) tests/cases/views/spoil_abstract.py $(TOP_VIEWS_DIR)/katla_ula.lef build/katla_ula/spoiled.lef
 	@if $(TOP_VIEW_CHECK) VIEW_LEF=build/katla_ula/spoiled.lef VIEW_LIBS=$(TOP_VIEWS_DIR)/katla_ula_slow.lib \
@@ -121,6 +136,18 @@ views-check-selftest: $(TOP_VIEW_FILES)
 	@grep -q "FAIL pin res_tuser is in the layout, not in the abstract" build/katla_ula/spoiled_check.log
 	@grep -q "FAIL pin clk: abstract" build/katla_ula/spoiled_check.log
 	@echo "views-check-selftest: the spoiled abstract failed, as it must"
+	$(KLAYOUT_PYTHON) tests/cases/views/spoil_gds.py $(TOP_VIEWS_DIR)/katla_ula.gds build/katla_ula/spoiled.gds 317.39 291.06
+	@if $(KLAYOUT_PYTHON) scripts/check_gds.py --cell katla_ula --def build/katla_ula/final.def --black-box 'fakeram*' \
+		build/katla_ula/spoiled.gds > build/katla_ula/spoiled_gds.log 2>&1; then \
+		echo "views-check-selftest: the spoiled GDS passed"; exit 1; fi
+	@grep -q "FAIL M3: 1 shapes inside the keep-out" build/katla_ula/spoiled_gds.log
+	@echo "views-check-selftest: the spoiled GDS failed, as it must"
+	awk '{ print } /^\*END/ { exit }' $(TOP_VIEWS_DIR)/katla_ula.spef > build/katla_ula/spoiled.spef
+	@if $(TOP_NETLIST_CHECK) SPEF_FILE=build/katla_ula/spoiled.spef SDC_FILE=$(TOP_VIEWS_DIR)/katla_ula_func.sdc \
+		$(NETLIST_CHECK) > build/katla_ula/spoiled_spef.log 2>&1; then \
+		echo "views-check-selftest: the SPEF cut short passed"; exit 1; fi
+	@grep -q "FAIL parasitics" build/katla_ula/spoiled_spef.log
+	@echo "views-check-selftest: the SPEF cut short failed, as it must"
 
 # PORT TIMING
 # The top's Liberty view against the routed top under sign-off conditions
