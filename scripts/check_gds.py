@@ -6,10 +6,6 @@ import sys
 
 import klayout.db as db
 
-# Reads a level's merged GDS back and holds it against the routed DEF: one
-# top cell of the level's name inside the die, every placed block present,
-# no empty cell but the listed black boxes, and nothing on the blocked
-# layers over a keep-out.
 GDS_LAYERS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70, "M8": 80, "M9": 90}
 
 parser = argparse.ArgumentParser(description="Check a merged GDS against its DEF.")

@@ -1,5 +1,4 @@
-# Reads a level's netlist, SPEF and one mode's SDC back into a fresh session and
-# times them. Every loaded net must be annotated and the SDC must read.
+# DESIGN
 read_lef $::env(TECH_LEF)
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
@@ -11,6 +10,7 @@ read_verilog $::env(NETLIST)
 link_design $::env(CELL)
 read_spef $::env(SPEF_FILE)
 
+# PARASITICS
 # Drivers whose nets have no load, such as unused carry outputs, need no parasitics.
 set failures 0
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
@@ -29,6 +29,7 @@ if {[llength $loaded]} {
   incr failures
 }
 puts "netlist view: $::env(SPEF_FILE), [llength $loaded] loaded and $idle idle drivers unannotated"
+# MODE
 if {[catch {read_sdc $::env(SDC_FILE)} message]} {
   puts "FAIL $::env(SDC_FILE): $message"
   exit 1

@@ -1,6 +1,3 @@
-# Reads a level's abstract and timing views into a fresh database and holds
-# them against the routed layout: outline, every pin shape, the keep-out,
-# and the Liberty ports and arcs of each corner.
 set cell $::env(CELL)
 set failures 0
 proc fail {text} {

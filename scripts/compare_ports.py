@@ -3,12 +3,6 @@ import argparse
 import collections
 import re
 
-# Compares the port timing that the top's Liberty view gives with that of the
-# routed layout under sign-off conditions, both timed from the clock pin with
-# zero port delays. Inputs give the setup and hold time needed at the pin,
-# outputs the latest and earliest clock-to-output time.
-
-
 def read(path):
     rows = {}
     with open(path) as handle:
@@ -19,6 +13,8 @@ def read(path):
     return rows
 
 
+# Inputs give the setup and hold time needed at the pin, outputs the latest
+# and earliest clock-to-output time, from slacks against zero port delays.
 def figures(row, periods, setup_margin, hold_margin):
     direction, clock, setup, hold = row
     period = periods[clock]

@@ -3,8 +3,6 @@ import argparse
 import collections
 import re
 
-# Writes the signal pins of a routed DEF as an RST table, one row for each
-# port (bus bits together) on each edge, ordered along the edge.
 EDGES = ["west", "north", "east", "south"]
 
 

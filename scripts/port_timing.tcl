@@ -1,7 +1,4 @@
-# Times every port of the top against its clock pin, with zero port delays,
-# either on the routed layout (sign-off conditions) or on its Liberty view in
-# a wrapper. The port budgets are left out, so that both sides count from the
-# clock pin as a timing view does.
+# DESIGN
 read_lef $::env(TECH_LEF)
 if {$::env(SIDE) eq "layout"} {
   foreach lef $::env(LEF_FILES) {
@@ -25,6 +22,8 @@ set ::SIGNOFF_MODE func
 read_sdc $::env(SDC_FILE)
 
 # PORT DELAYS
+# The SDC comes without its port budgets, so that the layout and the view both
+# count from the clock pin, as a timing view does.
 set pclk_ports [get_ports {apb_* presetn scan_in[27] scan_out[27]}]
 set skip {clk pclk scan_en}
 foreach port [get_ports *] {

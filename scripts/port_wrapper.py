@@ -2,9 +2,6 @@
 import re
 import sys
 
-# Writes a wrapper module, katla_ula_view, with the top's ports, around one
-# instance of the top's Liberty cell, so that the view is timed under the
-# top's own SDC.
 netlist, target = sys.argv[1], sys.argv[2]
 text = open(netlist).read()
 header = re.search(r"\bmodule\s+katla_ula\s*\((.*?)\);(.*?)(?=^\s*(?:wire|[A-Za-z_]\w*\s+\\?\S+\s*\())", text, re.S | re.M)

@@ -4,13 +4,6 @@ import re
 
 import klayout.db as db
 
-# Finishes the top's abstract, which the router closed on every layer in use
-# and gave the whole supply wiring as supply pins. The supply pins keep their
-# straps on the top supply layer, where the bumps land, and the rest stays
-# under the obstructions. A metal or via layer is opened over the monitor's
-# keep-out where the layout has no shape on it, with the layer's spacing kept
-# around each shape. Other layers (implants) are opened only if no cell or
-# block overlaps the keep-out.
 GDS_LAYERS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70, "M8": 80, "M9": 90,
               "V1": 21, "V2": 25, "V3": 35, "V4": 45, "V5": 55, "V6": 65, "V7": 75, "V8": 85, "V9": 95}
 
@@ -59,6 +52,9 @@ def split_obs(text):
 
 
 # SUPPLY PINS
+# The router gives the whole supply wiring as supply pins. They keep their
+# straps on the top supply layer, where the bumps land, and the rest of the
+# grid stays under the obstructions.
 def trim_supply_pins(text, layer):
     def trim(match):
         if not re.search(r"^\s*USE (POWER|GROUND) ;", match.group(0), re.M):
@@ -90,6 +86,9 @@ def trim_supply_pins(text, layer):
 
 
 # OPENING
+# A metal or via layer is opened over the keep-out where the layout has no
+# shape, with the layer's spacing kept around each shape. Implant layers are
+# opened only if no cell or block overlaps the keep-out.
 
 def main():
     parser = argparse.ArgumentParser(description="Open the keep-out in a closed abstract.")

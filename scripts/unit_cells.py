@@ -4,11 +4,6 @@ import collections
 import gzip
 import re
 
-# Counts the standard cells of a flat synthesized netlist by unit. Registers
-# keep their hierarchical names in synthesis, and every other cell counts with
-# the unit whose named cells it feeds, nearest first. A cell that feeds no
-# named cell counts with the named cells that feed it.
-
 UNITS = {
     "ula_slice": [
         (r"g_lane\[\d+\]\.u_lane\.u_accum\.", "accumulators"),
@@ -105,6 +100,9 @@ def main():
     named = {index for index in standard if owner[index] is not None}
 
     # NEAREST NAMED CELLS
+    # Synthesis keeps only the registers' hierarchical names. Every other cell
+    # counts with the unit whose named cells it feeds, nearest first, and a cell
+    # that feeds none with the named cells that feed it.
     def search(start, forward):
         seen = {start}
         frontier = [start]

@@ -1,8 +1,6 @@
 #!/usr/bin/env python3
 import argparse
 
-# Copies a level's SDC without the commands named. Timing views are written
-# without driving cells, and the port comparison sets its own port delays.
 parser = argparse.ArgumentParser(description="Copy an SDC without some of its commands.")
 parser.add_argument("--drop", nargs="+", required=True, help="commands whose lines are left out")
 parser.add_argument("source")

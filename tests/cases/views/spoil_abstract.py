@@ -2,10 +2,9 @@
 import re
 import sys
 
-# Writes a copy of the top's abstract that has lost the res_tuser pin and
-# whose clk pin has moved up by one micrometre.
 source, target = sys.argv[1], sys.argv[2]
 text = open(source).read()
+# res_tuser lost, clk 1 um up
 text, removed = re.subn(r"^  PIN res_tuser\n.*?^  END res_tuser\n", "", text, flags=re.M | re.S)
 
 

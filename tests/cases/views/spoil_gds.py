@@ -3,8 +3,7 @@ import sys
 
 import klayout.db as db
 
-# Writes a copy of the top's GDS with a 1 um square of M3 in the middle of
-# the monitor's keep-out, given in um as its centre.
+# 1 um of M3 at the given centre (um)
 source, target, x, y = sys.argv[1], sys.argv[2], float(sys.argv[3]), float(sys.argv[4])
 layout = db.Layout()
 layout.read(source)
