@@ -64,6 +64,7 @@ module katla_ula_tb;
   logic res_tready = 1'b0;
   logic [63:0] res_tdata;
   logic res_tlast;
+  logic res_tuser;
   logic apb_psel = 1'b0;
   logic apb_penable = 1'b0;
   logic apb_pwrite = 1'b0;
@@ -91,6 +92,7 @@ module katla_ula_tb;
     .res_tready (res_tready),
     .res_tdata (res_tdata),
     .res_tlast (res_tlast),
+    .res_tuser (res_tuser),
     .apb_psel (apb_psel),
     .apb_penable (apb_penable),
     .apb_pwrite (apb_pwrite),
@@ -595,6 +597,7 @@ module katla_ula_tb;
   bit offer_waiting = 1'b0;
   logic [63:0] offer_data = '0;
   logic offer_last = 1'b0;
+  logic offer_user = 1'b0;
   int ready_percent = 100;
   bit ready_hold = 1'b0;
 
@@ -608,9 +611,13 @@ module katla_ula_tb;
     res_tready = !ready_hold && ($urandom_range(99) < ready_percent);
   end
 
-  task automatic take_beat(input logic [63:0] data, input logic last);
+  task automatic take_beat(input logic [63:0] data, input logic last, input logic user);
     logic [63:0] expected;
     int slice;
+    if (user != !packet_open) begin
+      error($sformatf("res_tuser %0d on beat %0d of a slice %0d report", user, packet_open ? packet_beat : 0,
+                      packet_open ? packet_slice : int'(data[55:53])));
+    end
     if (!packet_open) begin
       slice = int'(data[55:53]);
       packet_open = 1'b1;
@@ -660,10 +667,58 @@ module katla_ula_tb;
     end
   endtask
 
+  // HOST VIEW
+  // The host reads the stream as the interface note tells it to, without seeing rst_n: a beat with res_tuser
+  // high opens a report, and a report still open then was cut short and is discarded. cut_unseen is set when
+  // the bench sees a reset cut a report, and the next header must show that cut to the host.
+  bit host_open = 1'b0;
+  int host_beats = 0;
+  int host_length = 0;
+  int host_cuts = 0;
+  bit cut_unseen = 1'b0;
+  logic [63:0] host_read [$];
+  logic [63:0] host_cut_read [$];
+  logic [63:0] host_whole_read [$];
+
+  task automatic host_take(input logic [63:0] data, input logic last, input logic user);
+    if (user) begin
+      if (host_open && !cut_unseen) begin
+        error($sformatf("the host found a cut report at header %h where no core reset fell", data));
+      end else if (!host_open && cut_unseen) begin
+        error($sformatf("the host missed the report that a core reset cut, at header %h", data));
+      end
+      if (host_open) begin
+        host_cuts++;
+        host_cut_read = host_read;
+      end
+      cut_unseen = 1'b0;
+      host_open = 1'b1;
+      host_beats = 0;
+      host_length = 1 + 2 * int'(data[31:24]);
+      host_read.delete();
+    end else if (!host_open) begin
+      error($sformatf("user beat %h with no report open to the host", data));
+      return;
+    end
+
+    host_read.push_back(data);
+    host_beats++;
+    if (last) begin
+      if (host_beats != host_length) begin
+        error($sformatf("the host read %0d beats up to res_tlast in a report of %0d", host_beats, host_length));
+      end
+      host_open = 1'b0;
+      host_whole_read = host_read;
+    end else if (host_beats >= host_length) begin
+      error($sformatf("the host read %0d beats without res_tlast in a report of %0d", host_beats, host_length));
+    end
+  endtask
+
   always @(clk_sample) begin
     if (!rst_n) begin
       if (packet_open) begin
         packets_cut++;
+        cut_unseen = 1'b1;
         packet_open = 1'b0;
       end
       offer_waiting = 1'b0;
@@ -673,6 +728,9 @@ module katla_ula_tb;
         error("res_tvalid fell before its beat was taken");
       end else if (offer_waiting && (res_tdata != offer_data || res_tlast != offer_last)) begin
         error($sformatf("res_tdata changed from %h to %h while it waited", offer_data, res_tdata));
+      end else if (offer_waiting && res_tuser != offer_user) begin
+        error($sformatf("res_tuser changed from %0d to %0d while its beat %h waited", offer_user, res_tuser,
+                        res_tdata));
       end
 
       // Edge at which each header was first offered
@@ -685,12 +743,14 @@ module katla_ula_tb;
       end
 
       if (res_tvalid && res_tready) begin
-        take_beat(res_tdata, res_tlast);
+        host_take(res_tdata, res_tlast, res_tuser);
+        take_beat(res_tdata, res_tlast, res_tuser);
         header_offered = 1'b0;
       end
       offer_waiting = res_tvalid && !res_tready;
       offer_data = res_tdata;
       offer_last = res_tlast;
+      offer_user = res_tuser;
     end
   end
 
@@ -717,6 +777,9 @@ module katla_ula_tb;
     end
     if (packet_open) begin
       error($sformatf("%s: a report of slice %0d is still open", what, packet_slice));
+    end
+    if (host_cuts + int'(cut_unseen) != packets_cut) begin
+      error($sformatf("%s: the host found %0d cut reports, where core resets cut %0d", what, host_cuts, packets_cut));
     end
   endtask
 
