@@ -72,7 +72,8 @@
     "seconds": 34,
     "plusargs": [
       "+test=workload",
-      "+test=resets"
+      "+test=resets",
+      "+test=cut"
     ]
   },
   "spec": "doc/spec.rst",

@@ -135,8 +135,11 @@ module katla_ula_tb;
   initial begin
     int limit_us;
     string test;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
     if (!$value$plusargs("watchdog_us=%d", limit_us)) begin
-      limit_us = ($value$plusargs("test=%s", test) && test != "workload") ? 100 : 400;
+      limit_us = test == "workload" ? 400 : (test == "cut" ? 150 : 100);
     end
     #(limit_us * 1000.0);
     error($sformatf("watchdog: the run is still going after %0d us", limit_us));
@@ -1315,6 +1318,101 @@ module katla_ula_tb;
                      "after the APB resets");
   endtask
 
+  // A core reset cuts a report of twenty users after its header and 19 user beats. The next report has ten users,
+  // so its res_tlast falls exactly where the cut report's count ends, and a host that counts beats would read the
+  // two as one report of 41 beats. Only res_tuser on the second header shows the cut.
+  task automatic run_cut();
+    window_list_t words;
+    int cut_at;
+    int cycles;
+
+    load_dataset(0, "twenty_users");
+    load_dataset(1, "workload");
+    cut_at = 2 * (set_users[0] - set_users[1]);
+    reset_both();
+    ready_percent = 60;
+    ready_hold = 1'b1;
+
+    // REPORT A
+    words = slice_words(0, 1'b1);
+    write_words(0, words, 0, words.size() - LATE_WORDS);
+    arm_job(0, 0);
+    expect_packet(0, header(0, 0, 0, 0, set_users[0], 0), 0);
+    queue_good_slot(0, 0, 1'b0);
+    write_words(0, words, words.size() - LATE_WORDS, words.size());
+    if (slot_ends[0] != 0) begin
+      error("the slot of slice 0 ended before its memories were loaded");
+    end
+
+    // Slice 1 is loaded while slice 0 analyzes, and the core reset keeps its memories. Its last words go in
+    // while its slot streams after the reset.
+    words = slice_words(1, 1'b1);
+    write_words(1, words, 0, words.size() - LATE_WORDS);
+
+    // CORE RESET
+    // res_tready drops once the host holds cut_at beats of report A, with the next one waiting at the port.
+    ready_hold = 1'b0;
+    cycles = 0;
+    while (!(packet_open && packet_slice == 0 && packet_beat >= cut_at)) begin
+      @(negedge clk);
+      cycles++;
+      if (cycles > 40000) begin
+        error($sformatf("report A did not reach beat %0d", cut_at));
+        finish_run();
+      end
+    end
+    ready_hold = 1'b1;
+    res_tready = 1'b0;
+    repeat (20) @(negedge clk);
+    if (!res_tvalid || packet_beat != cut_at) begin
+      error($sformatf("report A has %0d beats taken and res_tvalid %0d before the reset, expected %0d and 1",
+                      packet_beat, res_tvalid, cut_at));
+    end
+    rst_n = 1'b0;
+    repeat (20) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+    ready_hold = 1'b0;
+    if (packets_cut != 1 || host_cuts != 0 || !host_open) begin
+      error($sformatf("after the reset, %0d reports cut and %0d found by the host, host report open %0d", packets_cut,
+                      host_cuts, host_open));
+    end
+
+    // REPORT B
+    arm_job(1, 0);
+    expect_packet(1, header(1, 0, 0, 0, set_users[1], 0), 1);
+    queue_good_slot(1, 1, 1'b0);
+    write_words(1, words, words.size() - LATE_WORDS, words.size());
+    if (slot_ends[1] != 0) begin
+      error("the slot of slice 1 ended before its memories were loaded");
+    end
+    wait_packets(1, 1, 40000, "report B");
+    if (host_cuts != 1 || host_cut_read.size() != cut_at || host_cut_read[0] != header(0, 0, 0, 0, set_users[0], 0))
+    begin
+      error($sformatf("the host discarded %0d reports, the last of %0d beats, expected report A after %0d beats",
+                      host_cuts, host_cut_read.size(), cut_at));
+    end
+    if (host_whole_read.size() != 1 + 2 * set_users[1] || host_whole_read[0] != header(1, 0, 0, 0, set_users[1], 0))
+    begin
+      error($sformatf("the host read a report of %0d beats after the cut, expected report B's %0d",
+                      host_whole_read.size(), 1 + 2 * set_users[1]));
+    end else begin
+      for (int beat = 1; beat < host_whole_read.size(); beat++) begin
+        if (host_whole_read[beat] != set_top_users[1][beat - 1]) begin
+          error($sformatf("the host read beat %0d of report B as %h, expected %h", beat, host_whole_read[beat],
+                          set_top_users[1][beat - 1]));
+        end
+      end
+    end
+
+    // Counting beats from A's header would end on B's res_tlast, so the cut is the one that hides
+    if (host_cut_read.size() + host_whole_read.size() != 1 + 2 * set_users[0]) begin
+      error($sformatf("reports A and B came to %0d beats, not the %0d of A's header", host_cut_read.size() +
+                      host_whole_read.size(), 1 + 2 * set_users[0]));
+    end
+    expect_reports_done("cut");
+  endtask
+
   task automatic cut_transfer(input logic [15:0] address, input int delay);
     logic [31:0] unused;
     bit slave_error;
@@ -1358,6 +1456,7 @@ module katla_ula_tb;
     case (test)
       "workload": run_workload();
       "resets": run_resets();
+      "cut": run_cut();
       default: error($sformatf("no test named %s", test));
     endcase
     repeat (20) @(negedge clk);
