@@ -69,7 +69,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 34,
+    "seconds": 46,
     "plusargs": [
       "+test=workload",
       "+test=resets",
