@@ -69,11 +69,10 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 46,
+    "seconds": 39,
     "plusargs": [
       "+test=workload",
-      "+test=resets",
-      "+test=cut"
+      "+test=resets"
     ]
   },
   "spec": "doc/spec.rst",

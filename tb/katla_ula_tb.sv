@@ -139,7 +139,7 @@ module katla_ula_tb;
       test = "workload";
     end
     if (!$value$plusargs("watchdog_us=%d", limit_us)) begin
-      limit_us = test == "workload" ? 400 : (test == "cut" ? 150 : 100);
+      limit_us = test == "workload" ? 400 : 100;
     end
     #(limit_us * 1000.0);
     error($sformatf("watchdog: the run is still going after %0d us", limit_us));
@@ -717,6 +717,31 @@ module katla_ula_tb;
     end
   endtask
 
+  // The host must have discarded the cut report after cut_at beats and read the next one whole, and the two
+  // must add up to the cut report's count, so that only res_tuser tells them apart.
+  task automatic check_merge(input int cut_set, input int next_set, input logic [63:0] cut_header,
+                             input logic [63:0] next_header, input int cut_at);
+    if (host_cuts != 1 || host_cut_read.size() != cut_at || host_cut_read[0] != cut_header) begin
+      error($sformatf("the host discarded %0d reports, the last of %0d beats, expected one of %0d beats (%s)",
+                      host_cuts, host_cut_read.size(), cut_at, header_text(cut_header)));
+    end
+    if (host_whole_read.size() != 1 + 2 * set_users[next_set] || host_whole_read[0] != next_header) begin
+      error($sformatf("the host read a report of %0d beats after the cut, expected %0d (%s)", host_whole_read.size(),
+                      1 + 2 * set_users[next_set], header_text(next_header)));
+    end else begin
+      for (int beat = 1; beat < host_whole_read.size(); beat++) begin
+        if (host_whole_read[beat] != set_top_users[next_set][beat - 1]) begin
+          error($sformatf("the host read beat %0d of the report after the cut as %h, expected %h", beat,
+                          host_whole_read[beat], set_top_users[next_set][beat - 1]));
+        end
+      end
+    end
+    if (host_cut_read.size() + host_whole_read.size() != 1 + 2 * set_users[cut_set]) begin
+      error($sformatf("the cut report and the next came to %0d beats, not the %0d of the cut one's header",
+                      host_cut_read.size() + host_whole_read.size(), 1 + 2 * set_users[cut_set]));
+    end
+  endtask
+
   always @(clk_sample) begin
     if (!rst_n) begin
       if (packet_open) begin
@@ -966,7 +991,8 @@ module katla_ula_tb;
   // Six slices with a dataset each, loaded one after another. Each slice's second slot is offered while it
   // analyzes the first, and on slices 1 and 4 a third slot behind it is dropped. The second slots of five slices
   // are analyzed beside the first of slice 2, with the reports held until every slice has results; then a core
-  // reset cuts the last report, and the jobs, the APB resets and the kept memories are checked around it.
+  // reset cuts the last report, twenty users long, where slice 0's next report of ten users exactly fills its
+  // count, and the jobs, the APB resets and the kept memories are checked around it.
   task automatic run_workload();
     string names [SLICES];
     int order [SLICES];
@@ -984,14 +1010,16 @@ module katla_ula_tb;
     bit abandoned;
     logic [63:0] beat_a;
     logic [63:0] beat_b;
+    int cut_at;
 
-    names = '{"workload", "image_three_users", "image_timing_frequency", "channel_image", "scale_extremes",
+    names = '{"workload", "twenty_users", "image_timing_frequency", "channel_image", "scale_extremes",
               "one_symbol_user"};
     order = '{3, 4, 5, 0, 1, 2};
     drops = '{1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0};
     for (int index = 0; index < SLICES; index++) begin
       load_dataset(index, names[index]);
     end
+    cut_at = 2 * (set_users[1] - set_users[0]);
     reset_both();
     check_after_reset();
     check_registers();
@@ -1064,8 +1092,9 @@ module katla_ula_tb;
 
     // Round robin from slice 2 serves slices 3, 4, 5, 0 and 1, and results stop pending once their report is
     // out. The STATUS reads run beside the stream, so that they do not delay the cut below. A core reset cuts
-    // the report of slice 1 before its last beat while slice 4 is part way into a slot and the host keeps
-    // polling. res_tready is dropped at once, since its own process may already have run on this edge.
+    // the report of slice 1 (twenty users) after its header and 19 user beats, while slice 4 is part way into a
+    // slot and the host keeps polling. res_tready is dropped at once, since its own process may already have run
+    // on this edge.
     ready_percent = 30;
     ready_hold = 1'b0;
     fork
@@ -1092,7 +1121,7 @@ module katla_ula_tb;
       end
     end
     queue_partial_slot(4, 4, 1000, -1);
-    while (!(packet_open && packet_slice == 1 && packet_beat >= packet_length - 1)) begin
+    while (!(packet_open && packet_slice == 1 && packet_beat >= cut_at)) begin
       @(negedge clk);
     end
     ready_hold = 1'b1;
@@ -1107,6 +1136,10 @@ module katla_ula_tb;
 
     // CORE RESET
     // The first beat of slice 2's next slot waits at the port for the release.
+    if (!res_tvalid || packet_beat != cut_at) begin
+      error($sformatf("slice 1 report has %0d beats taken and res_tvalid %0d before the reset, expected %0d and 1",
+                      packet_beat, res_tvalid, cut_at));
+    end
     #(0.1);
     rst_n = 1'b0;
     core_reset_at = $realtime;
@@ -1130,6 +1163,14 @@ module katla_ula_tb;
       error("no core register read fell inside the core reset");
     end
 
+    // REPORT AFTER THE CUT
+    // Slice 0 analyzes a slot of ten users, whose report is the first after the reset and has exactly the 21
+    // beats that slice 1's cut report still owed. A host that counted beats would read the two as one report.
+    write_user_words(0, 0);
+    arm_job(0, 0);
+    expect_packet(0, header(0, 0, 0, 0, set_users[0], 0), 0);
+    queue_good_slot(0, 0, 1'b0);
+
     // Slice 4 finds its next slot start after the cut slot's remaining beats. Meanwhile the memories are read
     // back, as the core reset keeps them: the final corrections as reported, and the words that refused accesses
     // left alone.
@@ -1142,13 +1183,16 @@ module katla_ula_tb;
     end
     expect_word(3, 1, EQUALIZER_BASE + 2, set_corr[3][EQUALIZER_BASE + 2], "equalizer word after a refused write");
     expect_word(3, 0, 4, {32'h0, set_map[3][4]}, "map word");
-    for (int index = 0; index < SLICES; index++) begin
+    for (int index = 1; index < SLICES; index++) begin
       expect_word(index, 1, EQUALIZER_BASE + 3, set_corr[index][EQUALIZER_BASE + 3],
                   "equalizer word after a refused write");
     end
     wait_stream_idle(2, 20000);
     expect_registers(2, 32'h0000_0002, 32'hFFFF_001F, 32'h0000_0000, 32'h0000_FFFF, 32'h0, 32'h0,
                      "slice 2 after core reset");
+    wait_packets(0, 3, 40000, "report after the cut");
+    check_merge(1, 0, header(1, 0, 0, 1, set_users[1], int'(drops[1])), header(0, 0, 0, 0, set_users[0], 0), cut_at);
+    expect_word(0, 1, EQUALIZER_BASE + 3, set_corr[0][EQUALIZER_BASE + 3], "equalizer word after a refused write");
 
     // JOBS
     // Slice 2 holds slot 0: a job for slot 65535 is missed, one for slot 9 releases it, then a slot with a tag
@@ -1230,7 +1274,7 @@ module katla_ula_tb;
     release_with_read(slice_register(4, SLOT), 32'hFFFE_0000, "SLOT read on the first edge after presetn");
     expect_registers(4, 32'h0000_0002, 32'hFFFF_001F, 32'hFFFE_0000, 32'hFFFF_FFFF, 32'h0, 32'h0001_0000,
                      "slice 4 after APB reset");
-    expect_registers(0, 32'h0000_0001, 32'h0000_001F, 32'h0000_0000, 32'h0000_FFFF, 32'h0, 32'h0,
+    expect_registers(0, 32'h0000_0001, 32'h0000_001F, 32'h0000_0001, 32'h0000_FFFF, 32'h0, 32'h0,
                      "slice 0 capturing through the APB reset");
     expect_reports_done("workload");
 
@@ -1318,101 +1362,6 @@ module katla_ula_tb;
                      "after the APB resets");
   endtask
 
-  // A core reset cuts a report of twenty users after its header and 19 user beats. The next report has ten users,
-  // so its res_tlast falls exactly where the cut report's count ends, and a host that counts beats would read the
-  // two as one report of 41 beats. Only res_tuser on the second header shows the cut.
-  task automatic run_cut();
-    window_list_t words;
-    int cut_at;
-    int cycles;
-
-    load_dataset(0, "twenty_users");
-    load_dataset(1, "workload");
-    cut_at = 2 * (set_users[0] - set_users[1]);
-    reset_both();
-    ready_percent = 60;
-    ready_hold = 1'b1;
-
-    // REPORT A
-    words = slice_words(0, 1'b1);
-    write_words(0, words, 0, words.size() - LATE_WORDS);
-    arm_job(0, 0);
-    expect_packet(0, header(0, 0, 0, 0, set_users[0], 0), 0);
-    queue_good_slot(0, 0, 1'b0);
-    write_words(0, words, words.size() - LATE_WORDS, words.size());
-    if (slot_ends[0] != 0) begin
-      error("the slot of slice 0 ended before its memories were loaded");
-    end
-
-    // Slice 1 is loaded while slice 0 analyzes, and the core reset keeps its memories. Its last words go in
-    // while its slot streams after the reset.
-    words = slice_words(1, 1'b1);
-    write_words(1, words, 0, words.size() - LATE_WORDS);
-
-    // CORE RESET
-    // res_tready drops once the host holds cut_at beats of report A, with the next one waiting at the port.
-    ready_hold = 1'b0;
-    cycles = 0;
-    while (!(packet_open && packet_slice == 0 && packet_beat >= cut_at)) begin
-      @(negedge clk);
-      cycles++;
-      if (cycles > 40000) begin
-        error($sformatf("report A did not reach beat %0d", cut_at));
-        finish_run();
-      end
-    end
-    ready_hold = 1'b1;
-    res_tready = 1'b0;
-    repeat (20) @(negedge clk);
-    if (!res_tvalid || packet_beat != cut_at) begin
-      error($sformatf("report A has %0d beats taken and res_tvalid %0d before the reset, expected %0d and 1",
-                      packet_beat, res_tvalid, cut_at));
-    end
-    rst_n = 1'b0;
-    repeat (20) @(negedge clk);
-    rst_n = 1'b1;
-    repeat (4) @(negedge clk);
-    ready_hold = 1'b0;
-    if (packets_cut != 1 || host_cuts != 0 || !host_open) begin
-      error($sformatf("after the reset, %0d reports cut and %0d found by the host, host report open %0d", packets_cut,
-                      host_cuts, host_open));
-    end
-
-    // REPORT B
-    arm_job(1, 0);
-    expect_packet(1, header(1, 0, 0, 0, set_users[1], 0), 1);
-    queue_good_slot(1, 1, 1'b0);
-    write_words(1, words, words.size() - LATE_WORDS, words.size());
-    if (slot_ends[1] != 0) begin
-      error("the slot of slice 1 ended before its memories were loaded");
-    end
-    wait_packets(1, 1, 40000, "report B");
-    if (host_cuts != 1 || host_cut_read.size() != cut_at || host_cut_read[0] != header(0, 0, 0, 0, set_users[0], 0))
-    begin
-      error($sformatf("the host discarded %0d reports, the last of %0d beats, expected report A after %0d beats",
-                      host_cuts, host_cut_read.size(), cut_at));
-    end
-    if (host_whole_read.size() != 1 + 2 * set_users[1] || host_whole_read[0] != header(1, 0, 0, 0, set_users[1], 0))
-    begin
-      error($sformatf("the host read a report of %0d beats after the cut, expected report B's %0d",
-                      host_whole_read.size(), 1 + 2 * set_users[1]));
-    end else begin
-      for (int beat = 1; beat < host_whole_read.size(); beat++) begin
-        if (host_whole_read[beat] != set_top_users[1][beat - 1]) begin
-          error($sformatf("the host read beat %0d of report B as %h, expected %h", beat, host_whole_read[beat],
-                          set_top_users[1][beat - 1]));
-        end
-      end
-    end
-
-    // Counting beats from A's header would end on B's res_tlast, so the cut is the one that hides
-    if (host_cut_read.size() + host_whole_read.size() != 1 + 2 * set_users[0]) begin
-      error($sformatf("reports A and B came to %0d beats, not the %0d of A's header", host_cut_read.size() +
-                      host_whole_read.size(), 1 + 2 * set_users[0]));
-    end
-    expect_reports_done("cut");
-  endtask
-
   task automatic cut_transfer(input logic [15:0] address, input int delay);
     logic [31:0] unused;
     bit slave_error;
@@ -1456,7 +1405,6 @@ module katla_ula_tb;
     case (test)
       "workload": run_workload();
       "resets": run_resets();
-      "cut": run_cut();
       default: error($sformatf("no test named %s", test));
     endcase
     repeat (20) @(negedge clk);
