@@ -69,7 +69,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 34,
+    "seconds": 39,
     "plusargs": [
       "+test=workload",
       "+test=resets"

@@ -64,6 +64,7 @@ module katla_ula_tb;
   logic res_tready = 1'b0;
   logic [63:0] res_tdata;
   logic res_tlast;
+  logic res_tuser;
   logic apb_psel = 1'b0;
   logic apb_penable = 1'b0;
   logic apb_pwrite = 1'b0;
@@ -91,6 +92,7 @@ module katla_ula_tb;
     .res_tready (res_tready),
     .res_tdata (res_tdata),
     .res_tlast (res_tlast),
+    .res_tuser (res_tuser),
     .apb_psel (apb_psel),
     .apb_penable (apb_penable),
     .apb_pwrite (apb_pwrite),
@@ -133,8 +135,11 @@ module katla_ula_tb;
   initial begin
     int limit_us;
     string test;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
     if (!$value$plusargs("watchdog_us=%d", limit_us)) begin
-      limit_us = ($value$plusargs("test=%s", test) && test != "workload") ? 100 : 400;
+      limit_us = test == "workload" ? 400 : 100;
     end
     #(limit_us * 1000.0);
     error($sformatf("watchdog: the run is still going after %0d us", limit_us));
@@ -595,6 +600,7 @@ module katla_ula_tb;
   bit offer_waiting = 1'b0;
   logic [63:0] offer_data = '0;
   logic offer_last = 1'b0;
+  logic offer_user = 1'b0;
   int ready_percent = 100;
   bit ready_hold = 1'b0;
 
@@ -608,9 +614,13 @@ module katla_ula_tb;
     res_tready = !ready_hold && ($urandom_range(99) < ready_percent);
   end
 
-  task automatic take_beat(input logic [63:0] data, input logic last);
+  task automatic take_beat(input logic [63:0] data, input logic last, input logic user);
     logic [63:0] expected;
     int slice;
+    if (user != !packet_open) begin
+      error($sformatf("res_tuser %0d on beat %0d of a slice %0d report", user, packet_open ? packet_beat : 0,
+                      packet_open ? packet_slice : int'(data[55:53])));
+    end
     if (!packet_open) begin
       slice = int'(data[55:53]);
       packet_open = 1'b1;
@@ -660,10 +670,83 @@ module katla_ula_tb;
     end
   endtask
 
+  // HOST VIEW
+  // The host reads the stream as the interface note tells it to, without seeing rst_n: a beat with res_tuser
+  // high opens a report, and a report still open then was cut short and is discarded. cut_unseen is set when
+  // the bench sees a reset cut a report, and the next header must show that cut to the host.
+  bit host_open = 1'b0;
+  int host_beats = 0;
+  int host_length = 0;
+  int host_cuts = 0;
+  bit cut_unseen = 1'b0;
+  logic [63:0] host_read [$];
+  logic [63:0] host_cut_read [$];
+  logic [63:0] host_whole_read [$];
+
+  task automatic host_take(input logic [63:0] data, input logic last, input logic user);
+    if (user) begin
+      if (host_open && !cut_unseen) begin
+        error($sformatf("the host found a cut report at header %h where no core reset fell", data));
+      end else if (!host_open && cut_unseen) begin
+        error($sformatf("the host missed the report that a core reset cut, at header %h", data));
+      end
+      if (host_open) begin
+        host_cuts++;
+        host_cut_read = host_read;
+      end
+      cut_unseen = 1'b0;
+      host_open = 1'b1;
+      host_beats = 0;
+      host_length = 1 + 2 * int'(data[31:24]);
+      host_read.delete();
+    end else if (!host_open) begin
+      error($sformatf("user beat %h with no report open to the host", data));
+      return;
+    end
+
+    host_read.push_back(data);
+    host_beats++;
+    if (last) begin
+      if (host_beats != host_length) begin
+        error($sformatf("the host read %0d beats up to res_tlast in a report of %0d", host_beats, host_length));
+      end
+      host_open = 1'b0;
+      host_whole_read = host_read;
+    end else if (host_beats >= host_length) begin
+      error($sformatf("the host read %0d beats without res_tlast in a report of %0d", host_beats, host_length));
+    end
+  endtask
+
+  // The host must have discarded the cut report after cut_at beats and read the next one whole, and the two
+  // must add up to the cut report's count, so that only res_tuser tells them apart.
+  task automatic check_merge(input int cut_set, input int next_set, input logic [63:0] cut_header,
+                             input logic [63:0] next_header, input int cut_at);
+    if (host_cuts != 1 || host_cut_read.size() != cut_at || host_cut_read[0] != cut_header) begin
+      error($sformatf("the host discarded %0d reports, the last of %0d beats, expected one of %0d beats (%s)",
+                      host_cuts, host_cut_read.size(), cut_at, header_text(cut_header)));
+    end
+    if (host_whole_read.size() != 1 + 2 * set_users[next_set] || host_whole_read[0] != next_header) begin
+      error($sformatf("the host read a report of %0d beats after the cut, expected %0d (%s)", host_whole_read.size(),
+                      1 + 2 * set_users[next_set], header_text(next_header)));
+    end else begin
+      for (int beat = 1; beat < host_whole_read.size(); beat++) begin
+        if (host_whole_read[beat] != set_top_users[next_set][beat - 1]) begin
+          error($sformatf("the host read beat %0d of the report after the cut as %h, expected %h", beat,
+                          host_whole_read[beat], set_top_users[next_set][beat - 1]));
+        end
+      end
+    end
+    if (host_cut_read.size() + host_whole_read.size() != 1 + 2 * set_users[cut_set]) begin
+      error($sformatf("the cut report and the next came to %0d beats, not the %0d of the cut one's header",
+                      host_cut_read.size() + host_whole_read.size(), 1 + 2 * set_users[cut_set]));
+    end
+  endtask
+
   always @(clk_sample) begin
     if (!rst_n) begin
       if (packet_open) begin
         packets_cut++;
+        cut_unseen = 1'b1;
         packet_open = 1'b0;
       end
       offer_waiting = 1'b0;
@@ -673,6 +756,9 @@ module katla_ula_tb;
         error("res_tvalid fell before its beat was taken");
       end else if (offer_waiting && (res_tdata != offer_data || res_tlast != offer_last)) begin
         error($sformatf("res_tdata changed from %h to %h while it waited", offer_data, res_tdata));
+      end else if (offer_waiting && res_tuser != offer_user) begin
+        error($sformatf("res_tuser changed from %0d to %0d while its beat %h waited", offer_user, res_tuser,
+                        res_tdata));
       end
 
       // Edge at which each header was first offered
@@ -685,12 +771,14 @@ module katla_ula_tb;
       end
 
       if (res_tvalid && res_tready) begin
-        take_beat(res_tdata, res_tlast);
+        host_take(res_tdata, res_tlast, res_tuser);
+        take_beat(res_tdata, res_tlast, res_tuser);
         header_offered = 1'b0;
       end
       offer_waiting = res_tvalid && !res_tready;
       offer_data = res_tdata;
       offer_last = res_tlast;
+      offer_user = res_tuser;
     end
   end
 
@@ -717,6 +805,9 @@ module katla_ula_tb;
     end
     if (packet_open) begin
       error($sformatf("%s: a report of slice %0d is still open", what, packet_slice));
+    end
+    if (host_cuts + int'(cut_unseen) != packets_cut) begin
+      error($sformatf("%s: the host found %0d cut reports, where core resets cut %0d", what, host_cuts, packets_cut));
     end
   endtask
 
@@ -900,7 +991,8 @@ module katla_ula_tb;
   // Six slices with a dataset each, loaded one after another. Each slice's second slot is offered while it
   // analyzes the first, and on slices 1 and 4 a third slot behind it is dropped. The second slots of five slices
   // are analyzed beside the first of slice 2, with the reports held until every slice has results; then a core
-  // reset cuts the last report, and the jobs, the APB resets and the kept memories are checked around it.
+  // reset cuts the last report, twenty users long, where slice 0's next report of ten users exactly fills its
+  // count, and the jobs, the APB resets and the kept memories are checked around it.
   task automatic run_workload();
     string names [SLICES];
     int order [SLICES];
@@ -918,14 +1010,16 @@ module katla_ula_tb;
     bit abandoned;
     logic [63:0] beat_a;
     logic [63:0] beat_b;
+    int cut_at;
 
-    names = '{"workload", "image_three_users", "image_timing_frequency", "channel_image", "scale_extremes",
+    names = '{"workload", "twenty_users", "image_timing_frequency", "channel_image", "scale_extremes",
               "one_symbol_user"};
     order = '{3, 4, 5, 0, 1, 2};
     drops = '{1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0};
     for (int index = 0; index < SLICES; index++) begin
       load_dataset(index, names[index]);
     end
+    cut_at = 2 * (set_users[1] - set_users[0]);
     reset_both();
     check_after_reset();
     check_registers();
@@ -998,8 +1092,9 @@ module katla_ula_tb;
 
     // Round robin from slice 2 serves slices 3, 4, 5, 0 and 1, and results stop pending once their report is
     // out. The STATUS reads run beside the stream, so that they do not delay the cut below. A core reset cuts
-    // the report of slice 1 before its last beat while slice 4 is part way into a slot and the host keeps
-    // polling. res_tready is dropped at once, since its own process may already have run on this edge.
+    // the report of slice 1 (twenty users) after its header and 19 user beats, while slice 4 is part way into a
+    // slot and the host keeps polling. res_tready is dropped at once, since its own process may already have run
+    // on this edge.
     ready_percent = 30;
     ready_hold = 1'b0;
     fork
@@ -1026,7 +1121,7 @@ module katla_ula_tb;
       end
     end
     queue_partial_slot(4, 4, 1000, -1);
-    while (!(packet_open && packet_slice == 1 && packet_beat >= packet_length - 1)) begin
+    while (!(packet_open && packet_slice == 1 && packet_beat >= cut_at)) begin
       @(negedge clk);
     end
     ready_hold = 1'b1;
@@ -1041,6 +1136,10 @@ module katla_ula_tb;
 
     // CORE RESET
     // The first beat of slice 2's next slot waits at the port for the release.
+    if (!res_tvalid || packet_beat != cut_at) begin
+      error($sformatf("slice 1 report has %0d beats taken and res_tvalid %0d before the reset, expected %0d and 1",
+                      packet_beat, res_tvalid, cut_at));
+    end
     #(0.1);
     rst_n = 1'b0;
     core_reset_at = $realtime;
@@ -1064,6 +1163,14 @@ module katla_ula_tb;
       error("no core register read fell inside the core reset");
     end
 
+    // REPORT AFTER THE CUT
+    // Slice 0 analyzes a slot of ten users, whose report is the first after the reset and has exactly the 21
+    // beats that slice 1's cut report still owed. A host that counted beats would read the two as one report.
+    write_user_words(0, 0);
+    arm_job(0, 0);
+    expect_packet(0, header(0, 0, 0, 0, set_users[0], 0), 0);
+    queue_good_slot(0, 0, 1'b0);
+
     // Slice 4 finds its next slot start after the cut slot's remaining beats. Meanwhile the memories are read
     // back, as the core reset keeps them: the final corrections as reported, and the words that refused accesses
     // left alone.
@@ -1076,13 +1183,16 @@ module katla_ula_tb;
     end
     expect_word(3, 1, EQUALIZER_BASE + 2, set_corr[3][EQUALIZER_BASE + 2], "equalizer word after a refused write");
     expect_word(3, 0, 4, {32'h0, set_map[3][4]}, "map word");
-    for (int index = 0; index < SLICES; index++) begin
+    for (int index = 1; index < SLICES; index++) begin
       expect_word(index, 1, EQUALIZER_BASE + 3, set_corr[index][EQUALIZER_BASE + 3],
                   "equalizer word after a refused write");
     end
     wait_stream_idle(2, 20000);
     expect_registers(2, 32'h0000_0002, 32'hFFFF_001F, 32'h0000_0000, 32'h0000_FFFF, 32'h0, 32'h0,
                      "slice 2 after core reset");
+    wait_packets(0, 3, 40000, "report after the cut");
+    check_merge(1, 0, header(1, 0, 0, 1, set_users[1], int'(drops[1])), header(0, 0, 0, 0, set_users[0], 0), cut_at);
+    expect_word(0, 1, EQUALIZER_BASE + 3, set_corr[0][EQUALIZER_BASE + 3], "equalizer word after a refused write");
 
     // JOBS
     // Slice 2 holds slot 0: a job for slot 65535 is missed, one for slot 9 releases it, then a slot with a tag
@@ -1164,7 +1274,7 @@ module katla_ula_tb;
     release_with_read(slice_register(4, SLOT), 32'hFFFE_0000, "SLOT read on the first edge after presetn");
     expect_registers(4, 32'h0000_0002, 32'hFFFF_001F, 32'hFFFE_0000, 32'hFFFF_FFFF, 32'h0, 32'h0001_0000,
                      "slice 4 after APB reset");
-    expect_registers(0, 32'h0000_0001, 32'h0000_001F, 32'h0000_0000, 32'h0000_FFFF, 32'h0, 32'h0,
+    expect_registers(0, 32'h0000_0001, 32'h0000_001F, 32'h0000_0001, 32'h0000_FFFF, 32'h0, 32'h0,
                      "slice 0 capturing through the APB reset");
     expect_reports_done("workload");
 
