@@ -60,7 +60,7 @@ bench run or layout run that covers the finding (bench runs are the
    * - L4
      - A slice with no users sent no beat to carry ``tlast``, and a reset mid-report merged two packets.
      - moderate
-     - A header beat on every report. A core reset cuts the packet, and the header's user count exposes it.
+     - A header beat on every report. A core reset cuts the packet; the header's user count does not always expose the cut (S3), so ``res_tuser`` marks every header.
      - slice bench ``special`` (empty map) and ``reset`` (reset mid-report); top bench ``workload``
    * - L5
      - A user with one data symbol gave a zero denominator and a full-scale frequency step. Unused users fed stale sums to the divider.
@@ -102,3 +102,18 @@ bench run or layout run that covers the finding (bench runs are the
      - serious
      - Every slot start is numbered. A job names its slot, an older held slot is released, and a job whose slot has passed is reported as missed.
      - slice bench ``jobs`` (release, missed jobs, the wrap at 32,768)
+   * - S3
+     - A core reset after the header and 19 user beats of a report of 20 users (41 beats), then a report of 10 users (21 beats). Counted from the first header, the host read one packet of 41 beats whose ``res_tlast`` fell where the count expected it, and took the second report's header and users as the first report's last 21 beats. Header bits 63:56 (``0xA5``) cannot mark a header, because a user's beat B can carry the same value in ``tau``.
+     - serious
+     - A new output ``res_tuser`` is high on every header beat and low on user beats. A beat with ``res_tuser`` high always starts a new report, and the host discards a report that it interrupts.
+     - top bench ``workload`` (slice 1 ``twenty_users`` cut after 20 beats by a core reset, then slice 0 ``workload``); ``res_tuser`` checked on every beat of both top bench runs
+   * - S4
+     - A job is armed for slot N and beat 100 of symbol 5 of that slot is lost, so beat 101 follows beat 99. Slot N is abandoned and never held, and the interface did not say what became of the job or of slot N + 1.
+     - moderate
+     - The interface now states the outcome, which the design already gave: slot N + 1 is captured and held, and once it is complete the job for N is missed, with a header-only report for slot N that carries the missed and tag error flags. Slot N + 1 stays held, so a job for N + 1 analyzes it and a job for N + 2 releases it.
+     - slice bench ``tag_job``
+   * - S5
+     - DMRS was mapped as kind 0, like an unallocated element. User A's DMRS on RB 50 in symbol 4, with an image coefficient of 0.05, left its image in user B's data on RB 0: B measured 1.61% rms EVM in the model against 1.00% with the image removed.
+     - moderate
+     - Kind 5 is DMRS with a valid user. As a mirror it is an image source, removed with its owner's coefficient, and it adds nothing to its own user's sums. Kind 0 means unallocated only.
+     - model test with the DMRS mapped as kind 0; slice bench ``images`` (dataset ``dmrs_image``)

@@ -58,7 +58,7 @@ far (south) edge takes the bin store:
   mirrored about their pin edges (bank 0 MY, bank 1 R0, bank 2 MY and so on),
   so two banks share each pin channel. The five channels are 7 um wide, banks
   placed back to back keep 0.54 um apart (their M4 supply bars end 48 nm
-  from the macro edge), and the row is 182.0 um long. A soft placement blockage keeps logic out of the
+  from the macro edge), and the row is 180.7 um long. A soft placement blockage keeps logic out of the
   channels, whose M5 tracks carry the 1,152 read-data bits south, over the
   banks (which obstruct M1 to M4 only) and out into the logic.
 - The two sums memories stand in an east column from the south edge, R0 so
@@ -100,8 +100,10 @@ inside the pin edge of bank 5, which gave 52 such markers in every slice.
 The floorplan reads each macro's pin side from its master and orientation
 and moves the macro along x, from its nominal place and away from the
 row's start, until no strap of the 2.7 um pattern lies within the
-clearance. The banks moved east by 0.16 to 1.46 um and the east column
-west by 0.70 um, and every channel stays at least 7 um wide. The floorplan check fails on any M4 to M5 supply via within the
+clearance. The strap pattern's offset (1.176 um from the core edge) is
+chosen so that, at the macros' nominal places, only bank 4 has to move, by
+one site (0.054 um) to the east, with the banks after it. No other macro
+moves, and the channels keep their 7 um. The floorplan check fails on any M4 to M5 supply via within the
 clearance of a pin edge.
 
 Top

@@ -37,9 +37,13 @@ leaves the other domain running:
 - ``rst_n`` low clears the slices, the job sequencer, the collector and the
   divider. ``bin_ready`` and ``res_tvalid`` are low from the first ``clk`` edge
   of the reset until two edges after its release. A report packet in progress
-  is cut short without ``res_tlast``. Memory contents (bin store, allocation
-  maps, corrections) are kept but undefined for analysis, and slot and error
-  counters restart at zero. APB accesses that need the core complete with
+  is cut short without ``res_tlast``, and the next report's header carries
+  ``res_tuser``. The memories keep their contents. The allocation map and
+  the equalizer words stay as the host wrote them, but the bin store holds
+  no complete slot, and the rotation, image and reciprocal words of a slice
+  that was analyzing are undefined until the host writes the starting
+  corrections again. A window write that the reset cuts may be lost. Slot
+  and error counters restart at zero. APB accesses that need the core complete with
   ``PSLVERR`` while the core is in reset; ``ID`` and ``CORE`` still answer.
 - ``presetn`` low clears the APB block and the holding registers. ``apb_pready``
   is low while it is asserted. A bridge request in flight completes in the core

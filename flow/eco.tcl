@@ -75,51 +75,8 @@ detailed_route -output_drc $::env(OUT_DIR)/6_eco_drc.rpt -verbose 1
 filler_placement {DECAP* FILLER*}
 global_connect
 
-# THRESHOLD VOLTAGE SWAP
-# The routed repair can leave a few paths inside the setup margin, and the
-# slice's timing view then asks for a longer period than the top gives it.
-# Logic cells on such paths take their SLVT twin, which has the same
-# footprint and pins, so no wire moves. Flops keep their flavour, because no
-# SLVT flop is on the cell list.
-extract_for_timing $::env(OUT_DIR)/6_eco.spef
-report_worst_slack -max
-set swap_margin 5e-12
-set swapped 0
-foreach round {1 2 3} {
-  set candidates {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $swap_margin] {
-    foreach pin [[$path_end path] pins] {
-      set inst [$pin instance]
-      if {$inst ne "NULL"} {
-        lappend candidates [get_full_name $inst]
-      }
-    }
-  }
-  set count 0
-  foreach name [lsort -unique $candidates] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    set master_name [[$inst getMaster] getName]
-    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master_name -> stem]} {
-      continue
-    }
-    set twin [[ord::get_db] findMaster ${stem}SL]
-    if {$twin ne "NULL"} {
-      $inst swapMaster $twin
-      incr count
-    }
-  }
-  incr swapped $count
-  puts "threshold voltage swap, round $round: $count cells"
-  if {$count == 0} {
-    break
-  }
-}
-puts "threshold voltage swap: $swapped cells to SLVT"
-
 # REPORTS
+extract_for_timing $::env(OUT_DIR)/6_eco.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns

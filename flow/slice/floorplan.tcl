@@ -82,7 +82,9 @@ set y1 [expr {$margin + $core_height}]
 set m5_width 0.12
 set m5_spacing 0.072
 set m5_pitch 2.7
-set m5_offset 0.3
+# The offset puts the pattern where the nominal macro places need the least
+# movement: bank 4 moves by one site, and the banks after it with it.
+set m5_offset 1.176
 set pin_clearance 0.1
 proc pins_on_west {master} {
   set west 0
@@ -131,9 +133,10 @@ foreach bank [macros_of fakeram_256x128] {
   } else {
     set orient R0
   }
-  set x [clear_x $bank [snap_up $x 0.054] $orient 0.054]
-  place_macro -macro_name [$bank getName] -location [list $x $y0] -orientation $orient
-  set x [expr {$x + $width}]
+  set nominal [snap_up $x 0.054]
+  set placed [clear_x $bank $nominal $orient 0.054]
+  place_macro -macro_name [$bank getName] -location [list $placed $y0] -orientation $orient
+  set x [expr {$x + $placed - $nominal + $width}]
   if {$index % 2 == 0} {
     set x [expr {$x + $channel}]
   } else {
