@@ -85,11 +85,13 @@ bench:
 	signoff run signoff/ula_slice.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ula_slice_bench
 	signoff run signoff/katla_ula.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/katla_ula_bench
 
-# Whole sign-off: both levels to GDS, the project's own checks, then the
-# sign-off command on the slice and on the top, which needs the slice's run.
+# Whole sign-off: both levels to GDS, the project's own checks, the hand-off
+# views, then the sign-off command on the slice and on the top, which needs
+# the slice's run. SIGNOFF_FLAGS=--record adds the runs to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: build/katla_ula/final.gds check-kit check-kit-placed check-floorplan check-route \
-	flat-timing scan-shift reset-sim equiv
-	signoff run signoff/ula_slice.toml -j 4
-	signoff run signoff/katla_ula.toml -j 4
+	flat-timing scan-shift reset-sim equiv views views-check
+	signoff run signoff/ula_slice.toml -j 4 $(SIGNOFF_FLAGS)
+	signoff run signoff/katla_ula.toml -j 4 $(SIGNOFF_FLAGS)
 
 FORCE:

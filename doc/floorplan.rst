@@ -156,6 +156,112 @@ dropped 2.57% on VDD and 2.04% on VSS (run T5). At a 6 um pitch each pad
 covers two or three straps of its rail, and the drop is 1.33% on VDD and
 1.27% on VSS (run T6).
 
+Cells by unit
+-------------
+
+The synthesized netlists are flat, and only the registers keep their
+hierarchical names. ``scripts/unit_cells.py`` (``make unit-cells``) counts
+every other cell with the unit whose registers it feeds, nearest first, so
+logic shared by two units counts with the nearer one. The figures are from
+the synthesis of the closing layouts (commit of run S10), whose RTL is that
+of the freeze in the README.
+
+.. list-table:: ``ula_slice`` (94,727 cells, 13 SRAMs)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Share
+   * - lanes (two), without their accumulators
+     - 53,148
+     - 5,030
+     - 56.1%
+   * - accumulators (two)
+     - 12,042
+     - 2,232
+     - 12.7%
+   * - sums store
+     - 13,280
+     - 2,622
+     - 14.0%
+   * - solver
+     - 8,660
+     - 1,298
+     - 9.1%
+   * - bin store control
+     - 2,531
+     - 474
+     - 2.7%
+   * - report
+     - 1,932
+     - 458
+     - 2.0%
+   * - slice control
+     - 1,417
+     - 363
+     - 1.5%
+   * - capture
+     - 1,384
+     - 554
+     - 1.5%
+   * - allocation map
+     - 186
+     - 61
+     - 0.2%
+   * - corrections store
+     - 142
+     - 65
+     - 0.1%
+   * - ports and glue
+     - 5
+     - 1
+     - 0.0%
+
+.. list-table:: ``katla_ula`` (8,530 cells of its own, six slices)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Share
+   * - bin skid buffers (six)
+     - 2,967
+     - 978
+     - 34.8%
+   * - EVM divider
+     - 1,454
+     - 220
+     - 17.0%
+   * - report collector
+     - 1,401
+     - 383
+     - 16.4%
+   * - job sequencer
+     - 1,200
+     - 203
+     - 14.1%
+   * - APB bridge
+     - 1,064
+     - 300
+     - 12.5%
+   * - APB registers
+     - 432
+     - 153
+     - 5.1%
+   * - reset synchronizers
+     - 7
+     - 4
+     - 0.1%
+   * - ports and glue
+     - 5
+     - 0
+     - 0.1%
+
+The two lanes with their accumulators take 65,190 cells, about 32,600 a
+lane, and the slice as a whole rests at about 94,700 cells against the
+planned 94,000.
+
 Clocking
 --------
 
