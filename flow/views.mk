@@ -56,6 +56,7 @@ $(SLICE_VIEWS_DIR)/ula_slice_%.sdc: build/ula_slice/ula_slice.lef flow/views/mod
 # The top's timing views are written from a copy of its SDC without the
 # driving cells, one corner a session, on the slice's view of that corner.
 build/katla_ula/views.sdc: constraints/katla_ula.sdc scripts/view_sdc.py
+	@mkdir -p $(@D)
 	$(PYTHON) scripts/view_sdc.py --drop set_driving_cell -- $< $@
 
 $(TOP_VIEWS_DIR)/katla_ula_%.lib: build/katla_ula/6_eco.odb build/katla_ula/views.sdc flow/views/top.tcl build/ula_slice/ula_slice.lef
@@ -160,6 +161,7 @@ PORT_TIMING = TECH_LEF=$(TECH_LEF) LEF_FILES="$(KIT_LEFS) $(SLICE_VIEWS_DIR)/ula
 port-timing: $(TOP_VIEWS_DIR)/port_timing_slow.txt $(TOP_VIEWS_DIR)/port_timing_fast.txt
 
 $(PORT_SDC): constraints/katla_ula.sdc scripts/view_sdc.py
+	@mkdir -p $(@D)
 	$(PYTHON) scripts/view_sdc.py --drop set_input_delay set_output_delay -- $< $@
 
 build/katla_ula/view_wrapper.v: $(TOP_VIEWS_DIR)/katla_ula.v scripts/port_wrapper.py
