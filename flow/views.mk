@@ -36,8 +36,8 @@ $(SLICE_VIEWS_DIR)/ula_slice_%.lib: build/ula_slice/ula_slice.lef
 	@mkdir -p $(@D)
 	cp build/ula_slice/ula_slice_$*.lib $@
 
-# The kit has one set of extraction rules, so the view sessions' SPEFs differ
-# only in rounding, and the slow session's is handed off.
+# The kit has one set of extraction rules, so the slow session's SPEF is
+# handed off for every corner.
 $(SLICE_VIEWS_DIR)/ula_slice.spef: build/ula_slice/ula_slice.lef
 	@mkdir -p $(@D)
 	cp build/ula_slice/views_slow.spef $@
