@@ -163,7 +163,7 @@ The synthesized netlists are flat, and only the registers keep their
 hierarchical names. ``scripts/unit_cells.py`` (``make unit-cells``) counts
 every other cell with the unit whose registers it feeds, nearest first, so
 logic shared by two units counts with the nearer one. The figures are from
-the synthesis of the closing layouts (commit of run S10), whose RTL is that
+the synthesis of the closing layouts (runs S11 and T8), whose RTL is that
 of the freeze in the README.
 
 .. list-table:: ``ula_slice`` (94,727 cells, 13 SRAMs)
@@ -290,7 +290,11 @@ those of slice 4 58 ps ahead of the top's own, while slices 0 and 3 matched
 them within 1 ps. After the tree is built, the top therefore measures each
 slice clock pin at the slow corner and puts delay buffers (BUFx4) in front
 of every pin that is more than half a buffer's delay earlier than the latest
-one.
+one. In the closing layout (run T8) six buffers went in, and the slices'
+register means lie within 11 ps of each other at SS, but 26 to 37 ps after
+the top's registers, because the latest slice pin was itself late. The
+single latency of the plan therefore holds to about 37 ps; flat timing
+passes every path between the levels with that offset.
 
 In the slice, the SRAM clock pins leave the clock while the tree is built
 and then hang on the nearest leaf of the register tree through a buffer

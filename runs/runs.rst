@@ -187,3 +187,47 @@ router's count at its end. Cell area leaves out taps, fill and decap.
      - 0
      - 2,573 of its own
      - top-route.rst
+   * - S10
+     - ``ula_slice``
+     - 859e039
+     - ECO; sign-off slack and electrical alone
+     - -3.6 (ECO stage); +1.7 (sign-off, SS)
+     - -3.7 (ECO stage)
+     - +12.5 (ECO stage)
+     - not read
+     - 0
+     - not read
+     - closure.rst
+   * - T7
+     - ``katla_ula``
+     - 6352755
+     - ECO; sign-off slack, electrical and clocks alone (on S10)
+     - +22.1 (ECO stage); min_period -3.6 at the slice clock pins (sign-off, SS)
+     - 0 (ECO stage)
+     - +12.4 (sign-off, FF)
+     - not read
+     - not read
+     - not read
+     - closure.rst
+   * - S11
+     - ``ula_slice``
+     - 1826140
+     - ECO, whole sign-off (PASS, recorded)
+     - +20.4 (ECO stage); +22.1 (sign-off, SS)
+     - 0
+     - +12.1 (sign-off, FF)
+     - 0
+     - 0
+     - 15,470
+     - closure.rst
+   * - T8
+     - ``katla_ula``
+     - 1826140
+     - ECO, whole sign-off (PASS, recorded)
+     - +21.1 (ECO stage); +35.9 (sign-off, SS)
+     - 0
+     - +12.6 (sign-off, FF)
+     - 0
+     - 0
+     - 2,371 of its own
+     - closure.rst
