@@ -219,3 +219,17 @@ Not checked here: the deck ran on a sample of windows in both runs (104 of
 520 in the slice, 848 of 4,240 in the top); a second draw on the slice
 (``--only drc --seed 2`` on the same slice layout, which passed on another 104 windows) is the only other sample. The SRAMs have typical timing views only,
 so every path through them, the power and the IR drop rest on estimates.
+
+Release bars on the slice
+-------------------------
+
+``signoff run signoff/ula_slice.toml --release`` on the working build, whose
+layout is the same file for file as S11's, compared the lock and the run
+record as well and passed::
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS ula_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run (about two hours, mostly the deck) has not been made,
+so release 1.0 is not marked yet.
+
