@@ -20,7 +20,8 @@ include tools/sim.mk
 # at both levels, and the checks of its results.
 test: model-test kit check-kit-selftest check-floorplan-selftest bench \
 	check-kit check-kit-placed check-floorplan early check-route \
-	equiv equiv-selftest scan-shift scan-shift-selftest reset-sim reset-sim-selftest
+	equiv equiv-selftest scan-shift scan-shift-selftest reset-sim reset-sim-selftest \
+	sram-ports sram-ports-selftest
 
 model-test:
 	$(PYTHON) -m pytest -q model/test_model.py

@@ -89,7 +89,7 @@ Slice ports and the band
 Every slice port is registered next to its pin, and the top's registers that
 talk to the slice sit in the band between the slice rows. A path between the
 levels therefore runs from a register at one level, along the band, to a
-register at the other, within one ``clk`` period. We split that period so
+register at the other, within one ``clk`` period. That period is split so
 that the band wire gets the same time in both directions. The top register's
 clock-to-output and setup times are DFFHQNx1 at SS with its load, rounded up.
 The slice needs about 63 ps on an input (buffer and setup) and about 131 ps on

@@ -94,8 +94,8 @@ each supply bar under it. A via close to the macro's pin edge breaks the M4
 end-of-line rule (M4.S.2, 40 nm) against the wires that end on the pins: the
 pin shapes end 24 nm inside the edge and the wires that reach them up to
 48 nm, where the supply bars begin. The via's M4 pad therefore has to start
-at least 48 + 40 = 88 nm from the pin edge, and we keep every strap, and so
-every via, 0.1 um clear of it on both sides. Layout T6 had a strap 61 nm
+at least 48 + 40 = 88 nm from the pin edge, and the floorplan keeps every
+strap, and so every via, 0.1 um clear of it on both sides. Layout T6 had a strap 61 nm
 inside the pin edge of bank 5, which gave 52 such markers in every slice.
 The floorplan reads each macro's pin side from its master and orientation
 and moves the macro along x, from its nominal place and away from the

@@ -176,6 +176,31 @@ $(TOP_VIEWS_DIR)/port_timing_%.txt: $(TOP_VIEW_FILES) $(PORT_SDC) build/katla_ul
 	$(PYTHON) scripts/compare_ports.py --title "katla_ula port timing, $* corner, mode func" --period clk=904.22 --period pclk=10000 \
 		--setup-uncertainty 27 --hold-uncertainty 8 build/katla_ula/ports_layout_$*.tsv build/katla_ula/ports_view_$*.tsv $@
 
+# SRAMS AND PORTS
+# The SRAMs have typical timing only. No path may join a slice port to an
+# SRAM pin, so that no arc of the slice's views, nor of the top's views built
+# on them, takes an SRAM's timing. The self-test joins one input and one
+# output port to an SRAM and must see both refused.
+.PHONY: sram-ports sram-ports-selftest
+SRAM_PORTS = LEF_FILES="$(TECH_LEF) $(KIT_LEFS) $(SRAM_LEFS)" LIB_FILES="$(KIT_SLOW_LIBS) $(SRAM_LIBS)" \
+	SDC_FILE=constraints/ula_slice.sdc
+
+sram-ports: build/ula_slice/6_eco.odb scripts/check_sram_ports.tcl
+	$(SRAM_PORTS) DEF_FILE=build/ula_slice/6_eco.def $(PYTHON) scripts/own_check.py sram_ports -- \
+		openroad -no_splash -exit scripts/check_sram_ports.tcl > build/ula_slice/sram_ports.log 2>&1 \
+		|| (tail -n 20 build/ula_slice/sram_ports.log; exit 1)
+	@grep "^PASS\|^FAIL\|^check_sram_ports\|^CHECK" build/ula_slice/sram_ports.log
+
+sram-ports-selftest: build/ula_slice/6_eco.odb scripts/check_sram_ports.tcl tests/cases/views/sram_to_port.tcl
+	$(SRAM_PORTS) DEF_FILE=build/ula_slice/6_eco.def BAD_DEF_FILE=build/ula_slice/sram_to_port.def \
+		openroad -no_splash -exit tests/cases/views/sram_to_port.tcl > build/ula_slice/sram_to_port.log 2>&1
+	@if $(SRAM_PORTS) DEF_FILE=build/ula_slice/sram_to_port.def openroad -no_splash -exit scripts/check_sram_ports.tcl \
+		> build/ula_slice/sram_to_port_check.log 2>&1; then \
+		echo "sram-ports-selftest: the slice with ports joined to an SRAM passed"; exit 1; fi
+	@grep -q "FAIL no path from [0-9]* inputs to an SRAM pin: 1 found" build/ula_slice/sram_to_port_check.log
+	@grep -q "FAIL no path from an SRAM pin to [0-9]* outputs: 1 found" build/ula_slice/sram_to_port_check.log
+	@echo "sram-ports-selftest: the slice with ports joined to an SRAM failed, as it must"
+
 # TABLES
 # The pin table of the integration notes is generated from the routed top and
 # committed; the unit tables come from the synthesized netlists.

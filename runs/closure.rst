@@ -49,7 +49,7 @@ pins differently again: 6 buffers went in, the slices' means lie within
 after the top's registers at SS and 19.9 to 25.3 ps at FF. The balance
 aims at the latest slice pin, and in this draw the latest one was already
 late against the top's registers, so the step evens out the slices but does
-not bring them to the top's latency. We list this as a weakness: the plan's
+not bring them to the top's latency. This is listed as a weakness: the plan's
 single latency holds to about 37 ps, and every path between the levels
 passes with that offset (flat timing, below).
 
