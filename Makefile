@@ -91,7 +91,7 @@ bench:
 # the slice's run. SIGNOFF_FLAGS=--record adds the runs to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: build/katla_ula/final.gds check-kit check-kit-placed check-floorplan check-route \
-	flat-timing scan-shift reset-sim equiv views views-check
+	flat-timing scan-shift reset-sim equiv views views-check sram-ports
 	signoff run signoff/ula_slice.toml -j 4 $(SIGNOFF_FLAGS)
 	signoff run signoff/katla_ula.toml -j 4 $(SIGNOFF_FLAGS)
 
