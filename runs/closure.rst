@@ -216,20 +216,69 @@ the traffic never fills more than two, so the spare entries are area that
 no test can exercise.
 
 Not checked here: the deck ran on a sample of windows in both runs (104 of
-520 in the slice, 848 of 4,240 in the top); a second draw on the slice
-(``--only drc --seed 2`` on the same slice layout, which passed on another 104 windows) is the only other sample. The SRAMs have typical timing views only,
-so every path through them, the power and the IR drop rest on estimates.
+520 in the slice, 848 of 4,240 in the top). A second draw on each level
+(``--only drc --seed 2`` on the same layouts, which passed on another 104
+windows in the slice and 848 in the top, Release bars below) is the only
+other sample. The SRAMs have typical timing views only, so every path through
+them, the power and the IR drop rest on estimates.
 
-Release bars on the slice
--------------------------
+Release bars
+------------
 
-``signoff run signoff/ula_slice.toml --release`` on the working build, whose
-layout is the same file for file as S11's, compared the lock and the run
-record as well and passed::
+On the release commit 094d209, ``make -j3 signoff SIGNOFF_FLAGS=--release
+LAYOUT_THREADS=8 FLAT_THREADS=2`` from a clean clone with an empty build
+folder took 171 minutes. It rebuilt both levels to the same routed DEFs and
+synthesized netlists as S11 and T8, file for file, and the same flat timing
+reports; every own check passed, the SRAM port check among them, and the
+sign-off command passed both levels under the release bars, with the run
+record compared (the lock has no copy to compare in a clone outside the
+project's folder)::
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS ula_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+   PASS  bench        6 of 6 items passed, 264 s
+           note: the runs took 40 s in all; over 40 s makes gatesim and mutants slow
+   PASS  mutants      2 of 2 items passed, 2478 s
+   PASS  drc          3 of 3 items passed, 6104 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS katla_ula: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The figures equal S11's and T8's (slice: setup +22.1 ps, hold +12.1 ps,
+107.77 mW, 22,419 cycles; top: setup +35.9 ps, hold +12.6 ps, 656.41 mW,
+23,188 cycles).
+
+Before that, the release bars were applied with the lock compared, in the
+project's working folder, on a build whose layouts are the same files as
+S11's and T8's (their GDS files differ from the closing run's only in the
+date fields of the library and structure headers). ``signoff run signoff/ula_slice.toml
+--release``::
 
    PASS  record       15 of 15 items passed, 0 s
    SIGNOFF PASS ula_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top's release run (about two hours, mostly the deck) has not been made,
-so release 1.0 is not marked yet.
+``signoff run signoff/katla_ula.toml --release -j 8``, with the slice's run
+above as its level below, passed in 57 minutes; its top bench's two runs took
+38.3 s::
 
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 3402 s
+           note: the deck ran on 848 of the die's 4240 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS katla_ula: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+A second draw of the top's deck on the same layout, ``signoff run
+signoff/katla_ula.toml --only drc --seed 2``, passed on another 848 windows
+(68 minutes beside other runs)::
+
+   PASS  drc          3 of 3 items passed, 4087 s
+           note: the deck ran on 848 of the die's 4240 windows; --seed draws others
+
+By the windows' positions (the extent of each window's clipped layout), about
+510 of them lie outside the first draw, so the two draws together cover about
+1,330 of the 4,240 windows.
+
+With the release bars met on both levels and nothing pending, the release is
+marked 1.0 (tag ``v1.0``).

@@ -231,3 +231,9 @@ router's count at its end. Cell area leaves out taps, fill and decap.
      - 0
      - 2,371 of its own
      - closure.rst
+
+The release commit 094d209 was built again from a clean clone with an empty
+build folder by ``make signoff SIGNOFF_FLAGS=--release``. It gave the same
+routed DEFs and netlists as S11 and T8, file for file, and is no new row; its
+release verdicts (SIGNOFF PASS on both levels) are in closure.rst, section
+Release bars.
