@@ -281,4 +281,4 @@ By the windows' positions (the extent of each window's clipped layout), about
 1,330 of the 4,240 windows.
 
 With the release bars met on both levels and nothing pending, the release is
-marked 1.0 (tag ``v1.0``).
+marked 1.0: the tag ``v1.0`` is on the release commit 094d209.
