@@ -9,6 +9,7 @@
     "rtl/bin_store.sv",
     "rtl/bit_sync.sv",
     "rtl/booth_mul.sv",
+    "rtl/clock_gate.sv",
     "rtl/cmul_stage.sv",
     "rtl/corr_lane.sv",
     "rtl/corr_store.sv",

@@ -5,6 +5,7 @@
     "rtl/bin_capture.sv",
     "rtl/bin_store.sv",
     "rtl/booth_mul.sv",
+    "rtl/clock_gate.sv",
     "rtl/cmul_stage.sv",
     "rtl/corr_lane.sv",
     "rtl/corr_store.sv",

@@ -3,6 +3,7 @@ module alloc_lookup #(
   parameter int LANES = 2
 ) (
   input  logic                  clk,
+  input  logic                  scan_en,
   input  logic                  rst_n,
   input  logic [LANES-1:0]      rd_en,
   input  logic [LANES-1:0][7:0] rd_addr,
@@ -43,6 +44,7 @@ module alloc_lookup #(
 
   sram_256x32 u_map (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (map_ce),
     .we    (map_we),
     .addr  (map_address),

@@ -1,6 +1,7 @@
 // Bin stream capture: edge registers, capture buffer, tag tracking and word writes.
 module bin_capture (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
   input  logic         bin_valid,
   output logic         bin_ready,

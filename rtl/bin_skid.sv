@@ -1,6 +1,7 @@
 // Two-entry skid buffer between a west bin port and its slice.
 module bin_skid (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        rst_n,
     input  logic        in_valid,
     output logic        in_ready,

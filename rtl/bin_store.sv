@@ -3,6 +3,7 @@ module bin_store #(
   parameter int LANES = 2
 ) (
   input  logic                  clk,
+  input  logic                  scan_en,
   input  logic                  rst_n,
   input  logic                  wr_en,
   input  logic [3:0]            wr_symbol,
@@ -150,6 +151,7 @@ module bin_store #(
   // BANKS
   sram_256x128 u_bank0 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (bank_ce[0]),
     .we    (bank_we[0]),
     .addr  (bank_address[0]),
@@ -159,6 +161,7 @@ module bin_store #(
 
   sram_256x128 u_bank1 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (bank_ce[1]),
     .we    (bank_we[1]),
     .addr  (bank_address[1]),
@@ -168,6 +171,7 @@ module bin_store #(
 
   sram_256x128 u_bank2 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (bank_ce[2]),
     .we    (bank_we[2]),
     .addr  (bank_address[2]),
@@ -177,6 +181,7 @@ module bin_store #(
 
   sram_256x128 u_bank3 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (bank_ce[3]),
     .we    (bank_we[3]),
     .addr  (bank_address[3]),
@@ -186,6 +191,7 @@ module bin_store #(
 
   sram_256x128 u_bank4 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (bank_ce[4]),
     .we    (bank_we[4]),
     .addr  (bank_address[4]),
@@ -195,6 +201,7 @@ module bin_store #(
 
   sram_256x128 u_bank5 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (bank_ce[5]),
     .we    (bank_we[5]),
     .addr  (bank_address[5]),
@@ -204,6 +211,7 @@ module bin_store #(
 
   sram_256x128 u_bank6 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (bank_ce[6]),
     .we    (bank_we[6]),
     .addr  (bank_address[6]),
@@ -213,6 +221,7 @@ module bin_store #(
 
   sram_256x128 u_bank7 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (bank_ce[7]),
     .we    (bank_we[7]),
     .addr  (bank_address[7]),
@@ -222,6 +231,7 @@ module bin_store #(
 
   sram_256x128 u_bank8 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (bank_ce[8]),
     .we    (bank_we[8]),
     .addr  (bank_address[8]),

@@ -4,6 +4,7 @@ module corr_lane #(
   parameter int INDEX = 0
 ) (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
   input  logic         pass_start,
   input  logic         evm_pass,
@@ -587,6 +588,7 @@ module corr_lane #(
     .SHIFT (14)
   ) u_equalize (
     .clk      (clk),
+    .scan_en  (scan_en),
     .a_real   (bin_queue[15:0]),
     .a_imag   (bin_queue[31:16]),
     .b_real   (own_weight[15:0]),
@@ -601,6 +603,7 @@ module corr_lane #(
     .SHIFT (14)
   ) u_equalize_mirror (
     .clk      (clk),
+    .scan_en  (scan_en),
     .a_real   (mirror_queue[15:0]),
     .a_imag   (mirror_queue[31:16]),
     .b_real   (mirror_weight[15:0]),
@@ -624,6 +627,7 @@ module corr_lane #(
     .SHIFT (14)
   ) u_rotate (
     .clk      (clk),
+    .scan_en  (scan_en),
     .a_real   (equalized_real),
     .a_imag   (equalized_imag),
     .b_real   ({1'b0, theta_cos}),
@@ -638,6 +642,7 @@ module corr_lane #(
     .SHIFT (14)
   ) u_basis (
     .clk      (clk),
+    .scan_en  (scan_en),
     .a_real   (mirror_real),
     .a_imag   (mirror_imag),
     .b_real   ({1'b0, psi_cos}),
@@ -1117,6 +1122,7 @@ module corr_lane #(
 
   lsq_accum u_accum (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_n      (rst_n),
     .pass_start (pass_start),
     .evm        (evm),

@@ -3,6 +3,7 @@ module corr_store #(
   parameter int LANES = 2
 ) (
   input  logic                  clk,
+  input  logic                  scan_en,
   input  logic                  rst_n,
   input  logic [LANES-1:0]      rd_en,
   input  logic [LANES-1:0][7:0] rd_addr,
@@ -71,6 +72,7 @@ module corr_store #(
 
   sram_256x64 u_corr (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (memory_ce),
     .we    (memory_we),
     .addr  (memory_address),

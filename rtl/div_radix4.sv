@@ -5,6 +5,7 @@ module div_radix4 #(
   parameter int QUO_WIDTH = 15
 ) (
   input  logic                 clk,
+  input  logic                 scan_en,
   input  logic                 rst_n,
   input  logic                 start,
   input  logic [NUM_WIDTH-1:0] numerator,

@@ -1,6 +1,7 @@
 // Rms EVM unit: radix-4 division of error by reference power, then a digit-recurrence square root.
 module evm_divsqrt (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        rst_n,
     input  logic        start,
     input  logic [47:0] error_power,

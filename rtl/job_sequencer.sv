@@ -1,6 +1,7 @@
 // Job sequencer: runs bridge requests against the slices' configuration and control ports.
 module job_sequencer (
     input  logic             clk,
+    input  logic             scan_en,
     input  logic             rst_n,
 
     // Bridge

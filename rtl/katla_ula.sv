@@ -87,6 +87,7 @@ module katla_ula (
     // WEST SKID BUFFERS
     bin_skid u_skid0 (
         .clk       (clk),
+        .scan_en   (scan_en),
         .rst_n     (core_rst_n),
         .in_valid  (bin_valid[0]),
         .in_ready  (bin_ready[0]),
@@ -100,6 +101,7 @@ module katla_ula (
 
     bin_skid u_skid1 (
         .clk       (clk),
+        .scan_en   (scan_en),
         .rst_n     (core_rst_n),
         .in_valid  (bin_valid[1]),
         .in_ready  (bin_ready[1]),
@@ -113,6 +115,7 @@ module katla_ula (
 
     bin_skid u_skid2 (
         .clk       (clk),
+        .scan_en   (scan_en),
         .rst_n     (core_rst_n),
         .in_valid  (bin_valid[2]),
         .in_ready  (bin_ready[2]),
@@ -126,6 +129,7 @@ module katla_ula (
 
     bin_skid u_skid3 (
         .clk       (clk),
+        .scan_en   (scan_en),
         .rst_n     (core_rst_n),
         .in_valid  (bin_valid[3]),
         .in_ready  (bin_ready[3]),
@@ -139,6 +143,7 @@ module katla_ula (
 
     bin_skid u_skid4 (
         .clk       (clk),
+        .scan_en   (scan_en),
         .rst_n     (core_rst_n),
         .in_valid  (bin_valid[4]),
         .in_ready  (bin_ready[4]),
@@ -152,6 +157,7 @@ module katla_ula (
 
     bin_skid u_skid5 (
         .clk       (clk),
+        .scan_en   (scan_en),
         .rst_n     (core_rst_n),
         .in_valid  (bin_valid[5]),
         .in_ready  (bin_ready[5]),
@@ -476,6 +482,7 @@ module katla_ula (
     // JOB SEQUENCER
     job_sequencer u_sequencer (
         .clk              (clk),
+        .scan_en          (scan_en),
         .rst_n            (core_rst_n),
         .request          (core_request),
         .request_write    (core_write),
@@ -514,6 +521,7 @@ module katla_ula (
     // REPORT COLLECTOR
     report_collector u_collector (
         .clk        (clk),
+        .scan_en    (scan_en),
         .rst_n      (core_rst_n),
         .rpt_valid  (rpt_valid),
         .rpt_ready  (rpt_ready),

@@ -1,6 +1,7 @@
 // Carry-save sums of one lane, keyed by user, and their flushes to the sums memory.
 module lsq_accum (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
   input  logic         pass_start,
   input  logic         evm,           // the wide set holds the own EVM sums

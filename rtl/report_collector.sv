@@ -1,6 +1,7 @@
 // Report collector: round-robin over the slices' reports, adding the slice number and rms EVM.
 module report_collector (
     input  logic             clk,
+    input  logic             scan_en,
     input  logic             rst_n,
 
     // Slice reports
@@ -126,6 +127,7 @@ module report_collector (
 
     evm_divsqrt u_evm (
         .clk             (clk),
+        .scan_en         (scan_en),
         .rst_n           (rst_n),
         .start           (evm_start),
         .error_power     (error_power),

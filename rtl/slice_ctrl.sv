@@ -3,6 +3,7 @@ module slice_ctrl #(
   parameter int LANES = 2
 ) (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             rst_n,
 
   input  logic             cfg_valid,

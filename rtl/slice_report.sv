@@ -1,6 +1,7 @@
 // Slice report builder: header, then four beats for each own-touched user.
 module slice_report (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
 
   input  logic         rpt_ready,

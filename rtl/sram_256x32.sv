@@ -1,6 +1,7 @@
 // Wrapper for the 256-word by 32-bit single-port SRAM macro.
 module sram_256x32 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -8,12 +9,24 @@ module sram_256x32 (
   output logic [31:0]  rdata
 );
 
+  // MACRO CLOCK
+  // The macro draws its read power on every clock edge, so its clock stops
+  // while it is not selected.
+  logic macro_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_256x32 u_macro (
     .rd_out  (rdata),
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wdata),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce)
   );
 

@@ -5,6 +5,7 @@ module sums_queue #(
   parameter int WIDTH = IMAGE ? 158 : 204
 ) (
   input  logic                        clk,
+  input  logic                        scan_en,
   input  logic                        rst_n,
   input  logic                        pass_start,
   input  logic                        evm_pass,

@@ -3,6 +3,7 @@ module sums_store #(
   parameter int LANES = 2
 ) (
   input  logic                    clk,
+  input  logic                    scan_en,
   input  logic                    rst_n,
   input  logic [LANES-1:0]        fl_valid,
   input  logic [LANES-1:0]        fl_set,
@@ -51,6 +52,7 @@ module sums_store #(
     .IMAGE (1'b0)
   ) u_own_queue (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_n      (rst_n),
     .pass_start (pass_start),
     .evm_pass   (evm_pass),
@@ -70,6 +72,7 @@ module sums_store #(
 
   sram_64x256 u_own (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (own_read || own_queue_ce),
     .we    (!own_read && own_queue_we),
     .addr  (own_read ? rd_user : own_queue_addr),
@@ -91,6 +94,7 @@ module sums_store #(
     .IMAGE (1'b1)
   ) u_image_queue (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_n      (rst_n),
     .pass_start (pass_start),
     .evm_pass   (1'b0),
@@ -110,6 +114,7 @@ module sums_store #(
 
   sram_64x256 u_image (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (image_read || image_queue_ce),
     .we    (!image_read && image_queue_we),
     .addr  (image_read ? rd_user : image_queue_addr),

@@ -67,6 +67,7 @@ module ula_slice #(
 
   bin_capture u_capture (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rst_n         (reset_n),
     .bin_valid     (bin_valid),
     .bin_ready     (bin_ready),
@@ -109,6 +110,7 @@ module ula_slice #(
     .LANES (LANES)
   ) u_bin_store (
     .clk            (clk),
+    .scan_en        (scan_en),
     .rst_n          (reset_n),
     .wr_en          (store_write),
     .wr_symbol      (store_write_symbol),
@@ -132,6 +134,7 @@ module ula_slice #(
     .LANES (LANES)
   ) u_alloc (
     .clk       (clk),
+    .scan_en   (scan_en),
     .rst_n     (reset_n),
     .rd_en     (map_rd_en),
     .rd_addr   (map_rd_addr),
@@ -162,6 +165,7 @@ module ula_slice #(
     .LANES (LANES)
   ) u_corr_store (
     .clk       (clk),
+    .scan_en   (scan_en),
     .rst_n     (reset_n),
     .rd_en     (corr_rd_en),
     .rd_addr   (corr_rd_addr),
@@ -188,6 +192,7 @@ module ula_slice #(
       .INDEX (lane)
     ) u_lane (
       .clk           (clk),
+      .scan_en       (scan_en),
       .rst_n         (reset_n),
       .pass_start    (pass_start),
       .evm_pass      (evm_pass),
@@ -223,6 +228,7 @@ module ula_slice #(
     .LANES (LANES)
   ) u_sums_store (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rst_n         (reset_n),
     .fl_valid      (fl_valid),
     .fl_set        (fl_set),
@@ -249,6 +255,7 @@ module ula_slice #(
 
   user_solver u_solver (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rst_n         (reset_n),
     .start         (solver_start),
     .recip_step    (recip_step),
@@ -289,6 +296,7 @@ module ula_slice #(
     .LANES (LANES)
   ) u_ctrl (
     .clk              (clk),
+    .scan_en          (scan_en),
     .rst_n            (reset_n),
     .cfg_valid        (cfg_valid),
     .cfg_write        (cfg_write),
@@ -349,6 +357,7 @@ module ula_slice #(
   // REPORT
   slice_report u_report (
     .clk              (clk),
+    .scan_en          (scan_en),
     .rst_n            (reset_n),
     .rpt_ready        (rpt_ready),
     .rpt_valid        (rpt_valid),

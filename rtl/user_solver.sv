@@ -1,6 +1,7 @@
 // Per-user solver for the rotation and image corrections and the reciprocals they use.
 module user_solver (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
   input  logic         start,
   input  logic         recip_step,
@@ -618,6 +619,7 @@ module user_solver (
     .QUO_WIDTH (15)
   ) u_divider (
     .clk         (clk),
+    .scan_en     (scan_en),
     .rst_n       (rst_n),
     .start       (divide_start),
     .numerator   (29'h1FFF_FFFF),
