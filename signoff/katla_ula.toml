@@ -103,3 +103,7 @@ reason = "the scan chains are stitched after placement"
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
 reason = "APB addresses are word aligned, and the block ignores the protection type"
+
+[[goal]]                       # release 1.1, with clock gating: 656.4 mW in 1.0
+figure = "power_mw"
+max = 550

@@ -60,3 +60,7 @@ reason = "the scan chains are stitched after placement"
 what = "unread_input"
 names = ["bin_tag[13]", "bin_tag[14]", "bin_tag[15]"]
 reason = "the interface ignores tag bits 15:13"
+
+[[goal]]                       # release 1.1, with clock gating: 107.8 mW in 1.0
+figure = "power_mw"
+max = 90
