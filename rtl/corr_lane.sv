@@ -43,13 +43,29 @@ module corr_lane #(
   localparam logic [1:0] ITEM_IMAGE = 2'd2;
   localparam logic [1:0] ITEM_OWN_WEIGHT = 2'd3;
 
+  // LANE CLOCK
+  // The lane runs from pass_start until lane_done, which rises only after
+  // the last flush has left, and stops through the solves and the capture.
+
+  logic lane_enable;
+  logic lane_clk;
+
+  assign lane_enable = !rst_n || pass_start || !lane_done;
+
+  clock_gate u_lane_clock_gate (
+    .clk         (clk),
+    .enable      (lane_enable),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
   // PASS TIMING
 
   logic [4:0] pass_cycle;    // t, held at 31
   logic [3:0] phase;         // (t - INDEX - 3) mod 12
   logic       evm;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       pass_cycle <= 5'd31;
       phase <= 4'd0;
@@ -66,7 +82,7 @@ module corr_lane #(
 
   // Held until the next pass start, so that an early fall of evm_pass
   // cannot change the set of the last flush.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       evm <= 1'b0;
     end else if (pass_start) begin
@@ -83,40 +99,53 @@ module corr_lane #(
   // mirror owner's image word and W[q] in its slots 0, 3, 6 and 9.
 
   logic       fetch_active;
+  logic       fetch_step;
   logic [5:0] fetch_block;     // q
   logic [4:0] fetch_group;     // q div 3
   logic [1:0] fetch_entry;     // q mod 3
   logic [3:0] fetch_symbol;
   logic [7:0] fetch_base;      // 17 * symbol
+  logic       fetch_clk;
 
-  always_ff @(posedge clk) begin
+  assign fetch_step = fetch_active && phase == 4'd10;
+
+  always_ff @(posedge lane_clk) begin
     if (!rst_n || pass_start) begin
       fetch_active <= 1'b0;
+    end else if (pass_cycle == FETCH_START) begin
+      fetch_active <= 1'b1;
+    end else if (fetch_step && fetch_block == 6'd50 && fetch_symbol == 4'(LAST_SYMBOL)) begin
+      fetch_active <= 1'b0;
+    end
+  end
+
+  clock_gate u_fetch_clock_gate (
+    .clk         (clk),
+    .enable      (!rst_n || pass_start || fetch_step),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    if (!rst_n || pass_start) begin
       fetch_block <= 6'd0;
       fetch_group <= 5'd0;
       fetch_entry <= 2'd0;
       fetch_symbol <= 4'(INDEX);
       fetch_base <= 8'(17 * INDEX);
-    end else if (pass_cycle == FETCH_START) begin
-      fetch_active <= 1'b1;
-    end else if (fetch_active && phase == 4'd10) begin
-      if (fetch_block == 6'd50) begin
-        fetch_block <= 6'd0;
-        fetch_group <= 5'd0;
+    end else if (fetch_block == 6'd50) begin
+      fetch_block <= 6'd0;
+      fetch_group <= 5'd0;
+      fetch_entry <= 2'd0;
+      fetch_symbol <= fetch_symbol + 4'(LANES);
+      fetch_base <= fetch_base + 8'(17 * LANES);
+    end else begin
+      fetch_block <= fetch_block + 6'd1;
+      if (fetch_entry == 2'd2) begin
         fetch_entry <= 2'd0;
-        fetch_symbol <= fetch_symbol + 4'(LANES);
-        fetch_base <= fetch_base + 8'(17 * LANES);
-        if (fetch_symbol == 4'(LAST_SYMBOL)) begin
-          fetch_active <= 1'b0;
-        end
+        fetch_group <= fetch_group + 5'd1;
       end else begin
-        fetch_block <= fetch_block + 6'd1;
-        if (fetch_entry == 2'd2) begin
-          fetch_entry <= 2'd0;
-          fetch_group <= fetch_group + 5'd1;
-        end else begin
-          fetch_entry <= fetch_entry + 2'd1;
-        end
+        fetch_entry <= fetch_entry + 2'd1;
       end
     end
   end
@@ -132,29 +161,43 @@ module corr_lane #(
   logic       map_data_mirror;
   logic [1:0] map_data_entry;
   logic [8:0] map_field;       // kind, user
+  logic       map_request;
+  logic       map_request_clk;
 
-  always_ff @(posedge clk) begin
+  assign map_request = fetch_active && (phase == 4'd11 || phase == 4'd2);
+
+  always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       map_rd_en <= 1'b0;
-      map_rd_addr <= 8'd0;
-      map_request_mirror <= 1'b0;
-      map_request_entry <= 2'd0;
-    end else if (fetch_active && phase == 4'd11) begin
-      map_rd_en <= 1'b1;
-      map_rd_addr <= fetch_base + {3'd0, fetch_group};
-      map_request_mirror <= 1'b0;
-      map_request_entry <= fetch_entry;
-    end else if (fetch_active && phase == 4'd2) begin
-      map_rd_en <= 1'b1;
-      map_rd_addr <= fetch_base + {3'd0, 5'd16 - fetch_group};
-      map_request_mirror <= 1'b1;
-      map_request_entry <= 2'd2 - fetch_entry;
     end else begin
-      map_rd_en <= 1'b0;
+      map_rd_en <= map_request;
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_map_request_clock_gate (
+    .clk         (clk),
+    .enable      (!rst_n || map_request),
+    .test_enable (scan_en),
+    .gated_clk   (map_request_clk)
+  );
+
+  always_ff @(posedge map_request_clk) begin
+    if (!rst_n) begin
+      map_rd_addr <= 8'd0;
+      map_request_mirror <= 1'b0;
+      map_request_entry <= 2'd0;
+    end else if (phase == 4'd11) begin
+      map_rd_addr <= fetch_base + {3'd0, fetch_group};
+      map_request_mirror <= 1'b0;
+      map_request_entry <= fetch_entry;
+    end else begin
+      map_rd_addr <= fetch_base + {3'd0, 5'd16 - fetch_group};
+      map_request_mirror <= 1'b1;
+      map_request_entry <= 2'd2 - fetch_entry;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       map_wait_valid <= 1'b0;
       map_data_valid <= 1'b0;
@@ -164,7 +207,7 @@ module corr_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     map_wait_mirror <= map_request_mirror;
     map_wait_entry <= map_request_entry;
     map_data_mirror <= map_wait_mirror;
@@ -187,34 +230,46 @@ module corr_lane #(
   logic [1:0] corr_wait_item;
   logic       corr_data_valid;
   logic [1:0] corr_data_item;
+  logic       corr_request;
+  logic       corr_request_clk;
 
-  always_ff @(posedge clk) begin
+  assign corr_request = map_data_valid || (fetch_active && (phase == 4'd11 || phase == 4'd8));
+
+  always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       corr_rd_en <= 1'b0;
-      corr_rd_addr <= 8'd0;
-      corr_request_item <= ITEM_MIRROR_WEIGHT;
-    end else if (map_data_valid && !map_data_mirror) begin
-      corr_rd_en <= 1'b1;
-      corr_rd_addr <= {2'b00, map_field[5:0]};
-      corr_request_item <= ITEM_ROTATION;
-    end else if (map_data_valid && map_data_mirror) begin
-      corr_rd_en <= 1'b1;
-      corr_rd_addr <= {2'b01, map_field[5:0]};
-      corr_request_item <= ITEM_IMAGE;
-    end else if (fetch_active && phase == 4'd11) begin
-      corr_rd_en <= 1'b1;
-      corr_rd_addr <= 8'd178 - {2'd0, fetch_block};
-      corr_request_item <= ITEM_MIRROR_WEIGHT;
-    end else if (fetch_active && phase == 4'd8) begin
-      corr_rd_en <= 1'b1;
-      corr_rd_addr <= 8'd128 + {2'd0, fetch_block};
-      corr_request_item <= ITEM_OWN_WEIGHT;
     end else begin
-      corr_rd_en <= 1'b0;
+      corr_rd_en <= corr_request;
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_corr_request_clock_gate (
+    .clk         (clk),
+    .enable      (!rst_n || corr_request),
+    .test_enable (scan_en),
+    .gated_clk   (corr_request_clk)
+  );
+
+  always_ff @(posedge corr_request_clk) begin
+    if (!rst_n) begin
+      corr_rd_addr <= 8'd0;
+      corr_request_item <= ITEM_MIRROR_WEIGHT;
+    end else if (map_data_valid && !map_data_mirror) begin
+      corr_rd_addr <= {2'b00, map_field[5:0]};
+      corr_request_item <= ITEM_ROTATION;
+    end else if (map_data_valid) begin
+      corr_rd_addr <= {2'b01, map_field[5:0]};
+      corr_request_item <= ITEM_IMAGE;
+    end else if (phase == 4'd11) begin
+      corr_rd_addr <= 8'd178 - {2'd0, fetch_block};
+      corr_request_item <= ITEM_MIRROR_WEIGHT;
+    end else begin
+      corr_rd_addr <= 8'd128 + {2'd0, fetch_block};
+      corr_request_item <= ITEM_OWN_WEIGHT;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       corr_wait_valid <= 1'b0;
       corr_data_valid <= 1'b0;
@@ -224,7 +279,7 @@ module corr_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     corr_wait_item <= corr_request_item;
     corr_data_item <= corr_wait_item;
   end
@@ -239,33 +294,91 @@ module corr_lane #(
   logic [63:0] image_next;         // f, phi, ci, cr
   logic [3:0]  image_symbol;
   logic [31:0] own_weight;         // W[q], used as it arrives
+  logic        own_entry_next_clk;
+  logic        mirror_entry_next_clk;
+  logic        mirror_weight_next_clk;
+  logic        rotation_next_clk;
+  logic        image_next_clk;
+  logic        own_weight_clk;
 
-  always_ff @(posedge clk) begin
+  // Map entries
+
+  clock_gate u_own_entry_next_clock_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (map_data_valid && !map_data_mirror)),
+    .test_enable (scan_en),
+    .gated_clk   (own_entry_next_clk)
+  );
+
+  always_ff @(posedge own_entry_next_clk) begin
     if (!rst_n) begin
       own_entry_next <= 9'd0;
-      mirror_entry_next <= 9'd0;
-    end else if (map_data_valid && !map_data_mirror) begin
+    end else begin
       own_entry_next <= map_field;
-    end else if (map_data_valid && map_data_mirror) begin
+    end
+  end
+
+  clock_gate u_mirror_entry_next_clock_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (map_data_valid && map_data_mirror)),
+    .test_enable (scan_en),
+    .gated_clk   (mirror_entry_next_clk)
+  );
+
+  always_ff @(posedge mirror_entry_next_clk) begin
+    if (!rst_n) begin
+      mirror_entry_next <= 9'd0;
+    end else begin
       mirror_entry_next <= map_field;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (corr_data_valid && corr_data_item == ITEM_MIRROR_WEIGHT) begin
-      mirror_weight_next <= corr_rd_data[31:0];
-    end
-    if (corr_data_valid && corr_data_item == ITEM_ROTATION) begin
-      rotation_next <= corr_rd_data[47:0];
-      rotation_symbol <= fetch_symbol;
-    end
-    if (corr_data_valid && corr_data_item == ITEM_IMAGE) begin
-      image_next <= corr_rd_data;
-      image_symbol <= fetch_symbol;
-    end
-    if (corr_data_valid && corr_data_item == ITEM_OWN_WEIGHT) begin
-      own_weight <= corr_rd_data[31:0];
-    end
+  // Corrections words
+
+  clock_gate u_mirror_weight_next_clock_gate (
+    .clk         (clk),
+    .enable      (corr_data_valid && corr_data_item == ITEM_MIRROR_WEIGHT),
+    .test_enable (scan_en),
+    .gated_clk   (mirror_weight_next_clk)
+  );
+
+  always_ff @(posedge mirror_weight_next_clk) begin
+    mirror_weight_next <= corr_rd_data[31:0];
+  end
+
+  clock_gate u_rotation_next_clock_gate (
+    .clk         (clk),
+    .enable      (corr_data_valid && corr_data_item == ITEM_ROTATION),
+    .test_enable (scan_en),
+    .gated_clk   (rotation_next_clk)
+  );
+
+  always_ff @(posedge rotation_next_clk) begin
+    rotation_next <= corr_rd_data[47:0];
+    rotation_symbol <= fetch_symbol;
+  end
+
+  clock_gate u_image_next_clock_gate (
+    .clk         (clk),
+    .enable      (corr_data_valid && corr_data_item == ITEM_IMAGE),
+    .test_enable (scan_en),
+    .gated_clk   (image_next_clk)
+  );
+
+  always_ff @(posedge image_next_clk) begin
+    image_next <= corr_rd_data;
+    image_symbol <= fetch_symbol;
+  end
+
+  clock_gate u_own_weight_clock_gate (
+    .clk         (clk),
+    .enable      (corr_data_valid && corr_data_item == ITEM_OWN_WEIGHT),
+    .test_enable (scan_en),
+    .gated_clk   (own_weight_clk)
+  );
+
+  always_ff @(posedge own_weight_clk) begin
+    own_weight <= corr_rd_data[31:0];
   end
 
   // RESOURCE BLOCK SWITCH
@@ -321,32 +434,89 @@ module corr_lane #(
   logic [15:0] tau;
   logic [15:0] alpha;              // 2*(phi_A + s*f_A)
   logic [31:0] coefficient;        // ci, cr
+  logic        own_entry_clk;
+  logic        mirror_entry_clk;
+  logic        rotation_clk;
+  logic        mirror_weight_clk;
+  logic        alpha_clk;
+  logic        coefficient_clk;
 
-  always_ff @(posedge clk) begin
+  // The phase counter stops wherever it stands while the lane is done, so
+  // these loads are held to the pass.
+
+  clock_gate u_own_entry_clock_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (!lane_done && phase == 4'd11)),
+    .test_enable (scan_en),
+    .gated_clk   (own_entry_clk)
+  );
+
+  always_ff @(posedge own_entry_clk) begin
     if (!rst_n) begin
       own_entry <= 9'd0;
-      mirror_entry <= 9'd0;
-    end else if (phase == 4'd11) begin
+    end else begin
       own_entry <= own_entry_next;
-    end else if (phase == 4'd0) begin
+    end
+  end
+
+  clock_gate u_mirror_entry_clock_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (!lane_done && phase == 4'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (mirror_entry_clk)
+  );
+
+  always_ff @(posedge mirror_entry_clk) begin
+    if (!rst_n) begin
+      mirror_entry <= 9'd0;
+    end else begin
       mirror_entry <= mirror_entry_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == 4'd10) begin
-      beta <= rotation_base;
-      tau <= rotation_next[31:16];
-    end
-    if (phase == 4'd0) begin
-      mirror_weight <= mirror_weight_next;
-    end
-    if (phase == 4'd1) begin
-      alpha <= image_base << 1;
-    end
-    if (phase == 4'd4) begin
-      coefficient <= image_next[31:0];
-    end
+  clock_gate u_rotation_clock_gate (
+    .clk         (clk),
+    .enable      (!lane_done && phase == 4'd10),
+    .test_enable (scan_en),
+    .gated_clk   (rotation_clk)
+  );
+
+  always_ff @(posedge rotation_clk) begin
+    beta <= rotation_base;
+    tau <= rotation_next[31:16];
+  end
+
+  clock_gate u_mirror_weight_clock_gate (
+    .clk         (clk),
+    .enable      (!lane_done && phase == 4'd0),
+    .test_enable (scan_en),
+    .gated_clk   (mirror_weight_clk)
+  );
+
+  always_ff @(posedge mirror_weight_clk) begin
+    mirror_weight <= mirror_weight_next;
+  end
+
+  clock_gate u_alpha_clock_gate (
+    .clk         (clk),
+    .enable      (!lane_done && phase == 4'd1),
+    .test_enable (scan_en),
+    .gated_clk   (alpha_clk)
+  );
+
+  always_ff @(posedge alpha_clk) begin
+    alpha <= image_base << 1;
+  end
+
+  clock_gate u_coefficient_clock_gate (
+    .clk         (clk),
+    .enable      (!lane_done && phase == 4'd4),
+    .test_enable (scan_en),
+    .gated_clk   (coefficient_clk)
+  );
+
+  always_ff @(posedge coefficient_clk) begin
+    coefficient <= image_next[31:0];
   end
 
   // BIN READS
@@ -358,42 +528,67 @@ module corr_lane #(
   logic [3:0] read_symbol;
   logic       read_wait;
   logic       read_data;
+  logic       read_step;
+  logic       read_clk;
+  logic       bin_request_clk;
 
-  always_ff @(posedge clk) begin
+  assign read_step = read_active && phase[1:0] == 2'd0;
+
+  always_ff @(posedge lane_clk) begin
     if (!rst_n || pass_start) begin
       read_active <= 1'b0;
-      read_word <= 8'd0;
-      read_symbol <= 4'(INDEX);
     end else if (pass_cycle == READ_START) begin
       read_active <= 1'b1;
-    end else if (read_active && phase[1:0] == 2'd0) begin
-      if (read_word == 8'd152) begin
-        read_word <= 8'd0;
-        read_symbol <= read_symbol + 4'(LANES);
-        if (read_symbol == 4'(LAST_SYMBOL)) begin
-          read_active <= 1'b0;
-        end
-      end else begin
-        read_word <= read_word + 8'd1;
-      end
+    end else if (read_step && read_word == 8'd152 && read_symbol == 4'(LAST_SYMBOL)) begin
+      read_active <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_read_clock_gate (
+    .clk         (clk),
+    .enable      (!rst_n || pass_start || read_step),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (!rst_n || pass_start) begin
+      read_word <= 8'd0;
+      read_symbol <= 4'(INDEX);
+    end else if (read_word == 8'd152) begin
+      read_word <= 8'd0;
+      read_symbol <= read_symbol + 4'(LANES);
+    end else begin
+      read_word <= read_word + 8'd1;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       bin_rd_en <= 1'b0;
-      bin_rd_symbol <= 4'd0;
-      bin_rd_word <= 8'd0;
       read_wait <= 1'b0;
       read_data <= 1'b0;
     end else begin
-      bin_rd_en <= read_active && phase[1:0] == 2'd0;
-      if (read_active && phase[1:0] == 2'd0) begin
-        bin_rd_symbol <= read_symbol;
-        bin_rd_word <= read_word;
-      end
+      bin_rd_en <= read_step;
       read_wait <= bin_rd_en;
       read_data <= read_wait;
+    end
+  end
+
+  clock_gate u_bin_request_clock_gate (
+    .clk         (clk),
+    .enable      (!rst_n || read_step),
+    .test_enable (scan_en),
+    .gated_clk   (bin_request_clk)
+  );
+
+  always_ff @(posedge bin_request_clk) begin
+    if (!rst_n) begin
+      bin_rd_symbol <= 4'd0;
+      bin_rd_word <= 8'd0;
+    end else begin
+      bin_rd_symbol <= read_symbol;
+      bin_rd_word <= read_word;
     end
   end
 
@@ -402,12 +597,23 @@ module corr_lane #(
   logic [127:0] bin_queue;
   logic [127:0] mirror_queue;
   logic [31:0]  mirror_keep;     // bin 0 of the last mirror word
+  logic         mirror_keep_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_mirror_keep_clock_gate (
+    .clk         (clk),
+    .enable      (read_data),
+    .test_enable (scan_en),
+    .gated_clk   (mirror_keep_clk)
+  );
+
+  always_ff @(posedge mirror_keep_clk) begin
+    mirror_keep <= bin_mirror[31:0];
+  end
+
+  always_ff @(posedge lane_clk) begin
     if (read_data) begin
       bin_queue <= bin_word;
       mirror_queue <= {bin_mirror[63:32], bin_mirror[95:64], bin_mirror[127:96], mirror_keep};
-      mirror_keep <= bin_mirror[31:0];
     end else begin
       bin_queue <= bin_queue >> 32;
       mirror_queue <= mirror_queue >> 32;
@@ -422,7 +628,7 @@ module corr_lane #(
   logic              bin_last;
   logic signed [9:0] angle_index;  // kc of the bin equalized next cycle
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!rst_n || pass_start) begin
       bin_active <= 1'b0;
       bin_index <= -10'sd306;
@@ -444,7 +650,7 @@ module corr_lane #(
 
   assign bin_last = bin_active && bin_symbol == 4'(LAST_SYMBOL) && bin_index == 10'sd305;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!rst_n || pass_start) begin
       angle_index <= -10'sd306;
     end else if (pass_cycle == BIN_START || bin_active) begin
@@ -484,7 +690,7 @@ module corr_lane #(
   assign control_entry.own_user = own_entry[5:0];
   assign control_entry.image_user = mirror_entry[5:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       for (int stage = 1; stage < 10; stage++) begin
         control[stage] <= '0;
@@ -533,7 +739,7 @@ module corr_lane #(
   logic [15:0] theta_sum_held;
   logic [15:0] theta_carry_held;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     theta_sum_held <= theta_sum;
     theta_carry_held <= theta_carry;
     theta <= theta_sum_held + theta_carry_held;
@@ -566,7 +772,7 @@ module corr_lane #(
     .sin_negative  (psi_sin_read_negative)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     theta_cos <= theta_cos_read;
     theta_cos_negative <= theta_cos_read_negative;
     theta_sin <= theta_sin_read;
@@ -587,7 +793,7 @@ module corr_lane #(
   cmul_stage #(
     .SHIFT (14)
   ) u_equalize (
-    .clk      (clk),
+    .clk      (lane_clk),
     .scan_en  (scan_en),
     .a_real   (bin_queue[15:0]),
     .a_imag   (bin_queue[31:16]),
@@ -602,7 +808,7 @@ module corr_lane #(
   cmul_stage #(
     .SHIFT (14)
   ) u_equalize_mirror (
-    .clk      (clk),
+    .clk      (lane_clk),
     .scan_en  (scan_en),
     .a_real   (mirror_queue[15:0]),
     .a_imag   (mirror_queue[31:16]),
@@ -626,7 +832,7 @@ module corr_lane #(
   cmul_stage #(
     .SHIFT (14)
   ) u_rotate (
-    .clk      (clk),
+    .clk      (lane_clk),
     .scan_en  (scan_en),
     .a_real   (equalized_real),
     .a_imag   (equalized_imag),
@@ -641,7 +847,7 @@ module corr_lane #(
   cmul_stage #(
     .SHIFT (14)
   ) u_basis (
-    .clk      (clk),
+    .clk      (lane_clk),
     .scan_en  (scan_en),
     .a_real   (mirror_real),
     .a_imag   (mirror_imag),
@@ -699,7 +905,7 @@ module corr_lane #(
   logic [15:0] removal_basis_real;
   logic [15:0] removal_basis_imag;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     term_real_sum <= image_real_sum;
     term_real_carry <= image_real_carry;
     term_imag_sum <= image_imag_sum;
@@ -773,7 +979,7 @@ module corr_lane #(
   logic [15:0] slice_basis_real;
   logic [15:0] slice_basis_imag;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     cleaned_real <= remove(plain_real, term_real, difference_real);
     cleaned_imag <= remove(plain_imag, term_imag, difference_imag);
     slice_basis_real <= removal_basis_real;
@@ -862,7 +1068,7 @@ module corr_lane #(
   logic [15:0] cross_imag;
   logic [8:0]  level_power;        // n = a*a + b*b
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     phase_real <= cleaned_real;
     phase_imag <= cleaned_imag;
     weight_real <= weight_real_read;
@@ -955,7 +1161,7 @@ module corr_lane #(
   logic [32:0] power_carry_held;
   logic [8:0]  product_level_power;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     phase_sum_held <= phase_sum;
     phase_carry_held <= phase_carry;
     cross_real_sum_held <= cross_real_sum;
@@ -1004,7 +1210,7 @@ module corr_lane #(
 
   assign product_order = control[8].kind[1:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     epsilon <= phase_error(20'((phase_sum_held + phase_carry_held) >> 16), product_order);
     correlation_real <= cross_real_sum_held + cross_real_carry_held;
     correlation_imag <= evm ? reference_power(product_level_power, product_order) : cross_imag_sum_held + cross_imag_carry_held;
@@ -1019,7 +1225,7 @@ module corr_lane #(
   logic [3:0]        sum_symbol;
   logic [16:0]       sum_square;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!rst_n || pass_start) begin
       sum_index <= -10'sd306;
       sum_symbol <= 4'(INDEX);
@@ -1112,7 +1318,7 @@ module corr_lane #(
 
   logic finish;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       finish <= 1'b0;
     end else begin
@@ -1146,7 +1352,7 @@ module corr_lane #(
 
   logic [2:0] finish_delay;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       finish_delay <= 3'd0;
       lane_done <= 1'b1;
