@@ -62,6 +62,8 @@ module lsq_accum (
   logic [OWN_WIDTH-1:0] own_next_sum;
   logic [OWN_WIDTH-1:0] own_next_carry;
   logic [OWN_WIDTH-1:0] own_total;
+  logic                 own_sums_clk;
+  logic                 accum_clk;
 
   assign own_change = own_held && (own_user != own_key);
   assign own_restart = !own_held || own_change;
@@ -77,14 +79,19 @@ module lsq_accum (
     .carry (own_next_carry)
   );
 
-  always_ff @(posedge clk) begin
-    if (own_valid) begin
-      own_acc_sum <= own_next_sum;
-      own_acc_carry <= own_next_carry;
-    end
+  clock_gate u_own_sums_clock_gate (
+    .clk         (clk),
+    .enable      (own_valid),
+    .test_enable (scan_en),
+    .gated_clk   (own_sums_clk)
+  );
+
+  always_ff @(posedge own_sums_clk) begin
+    own_acc_sum <= own_next_sum;
+    own_acc_carry <= own_next_carry;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge accum_clk) begin
     if (!rst_n) begin
       own_held <= 1'b0;
       own_key <= 6'd0;
@@ -114,6 +121,7 @@ module lsq_accum (
   logic [WIDE_WIDTH-1:0] wide_next_sum;
   logic [WIDE_WIDTH-1:0] wide_next_carry;
   logic [WIDE_WIDTH-1:0] wide_total;
+  logic                  wide_sums_clk;
 
   assign wide_change = wide_held && (wide_user != wide_key);
   assign wide_restart = !wide_held || wide_change;
@@ -129,14 +137,19 @@ module lsq_accum (
     .carry (wide_next_carry)
   );
 
-  always_ff @(posedge clk) begin
-    if (wide_valid) begin
-      wide_acc_sum <= wide_next_sum;
-      wide_acc_carry <= wide_next_carry;
-    end
+  clock_gate u_wide_sums_clock_gate (
+    .clk         (clk),
+    .enable      (wide_valid),
+    .test_enable (scan_en),
+    .gated_clk   (wide_sums_clk)
+  );
+
+  always_ff @(posedge wide_sums_clk) begin
+    wide_acc_sum <= wide_next_sum;
+    wide_acc_carry <= wide_next_carry;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge accum_clk) begin
     if (!rst_n) begin
       wide_held <= 1'b0;
       wide_key <= 6'd0;
@@ -165,14 +178,21 @@ module lsq_accum (
   logic [5:0]            hold_user;
   logic [WIDE_WIDTH-1:0] hold_data;
   logic [OWN_WIDTH-1:0]  flush_data;
+  logic                  hold_clk;
+  logic                  flush_clk;
 
-  always_ff @(posedge clk) begin
-    if (wide_flush) begin
-      hold_data <= wide_total;
-    end
+  clock_gate u_hold_clock_gate (
+    .clk         (clk),
+    .enable      (wide_flush),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_data <= wide_total;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge accum_clk) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
       hold_set <= 1'b0;
@@ -186,7 +206,7 @@ module lsq_accum (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge accum_clk) begin
     if (!rst_n) begin
       fl_valid <= 1'b0;
       fl_set <= 1'b0;
@@ -202,14 +222,36 @@ module lsq_accum (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_flush_clock_gate (
+    .clk         (clk),
+    .enable      (own_flush || hold_valid),
+    .test_enable (scan_en),
+    .gated_clk   (flush_clk)
+  );
+
+  always_ff @(posedge flush_clk) begin
     if (own_flush) begin
       flush_data <= own_total;
-    end else if (hold_valid) begin
+    end else begin
       flush_data <= {{(OWN_WIDTH - WIDE_WIDTH){1'b0}}, hold_data};
     end
   end
 
   assign fl_data = {{(256 - OWN_WIDTH){1'b0}}, flush_data};
+
+  // ACCUMULATOR CLOCK
+  // The keys, flags and port registers run while a set is held or a flush
+  // is still on its way out.
+
+  logic accum_enable;
+
+  assign accum_enable = !rst_n || own_valid || wide_valid || own_held || wide_held || hold_valid || fl_valid;
+
+  clock_gate u_accum_clock_gate (
+    .clk         (clk),
+    .enable      (accum_enable),
+    .test_enable (scan_en),
+    .gated_clk   (accum_clk)
+  );
 
 endmodule
