@@ -3,7 +3,6 @@ module cmul_stage #(
   parameter int SHIFT = 14
 ) (
   input  logic        clk,
-  input  logic        scan_en,
   input  logic [15:0] a_real,     // multiplicand
   input  logic [15:0] a_imag,
   input  logic [15:0] b_real,     // multiplier, recoded

@@ -794,7 +794,6 @@ module corr_lane #(
     .SHIFT (14)
   ) u_equalize (
     .clk      (lane_clk),
-    .scan_en  (scan_en),
     .a_real   (bin_queue[15:0]),
     .a_imag   (bin_queue[31:16]),
     .b_real   (own_weight[15:0]),
@@ -809,7 +808,6 @@ module corr_lane #(
     .SHIFT (14)
   ) u_equalize_mirror (
     .clk      (lane_clk),
-    .scan_en  (scan_en),
     .a_real   (mirror_queue[15:0]),
     .a_imag   (mirror_queue[31:16]),
     .b_real   (mirror_weight[15:0]),
@@ -833,7 +831,6 @@ module corr_lane #(
     .SHIFT (14)
   ) u_rotate (
     .clk      (lane_clk),
-    .scan_en  (scan_en),
     .a_real   (equalized_real),
     .a_imag   (equalized_imag),
     .b_real   ({1'b0, theta_cos}),
@@ -848,7 +845,6 @@ module corr_lane #(
     .SHIFT (14)
   ) u_basis (
     .clk      (lane_clk),
-    .scan_en  (scan_en),
     .a_real   (mirror_real),
     .a_imag   (mirror_imag),
     .b_real   ({1'b0, psi_cos}),
