@@ -60,6 +60,40 @@ module job_sequencer (
     assign cfg_wdata = request_wdata;
     assign ctl_job_slot = request_wdata[15:0];
 
+    // CLOCK GATES
+    // The sequence clock runs from a request until done has fallen again.
+    logic reply_write;
+    logic sequence_enable;
+    logic answer_enable;
+    logic sequence_clk;
+    logic answer_clk;
+    logic status_clk;
+
+    assign reply_write = state == IDLE && request && request_write && !request_window;
+    assign sequence_enable = request || state != IDLE || done || !rst_n;
+    assign answer_enable = reply_write || state == WINDOW || state == REPLY || !rst_n;
+
+    clock_gate u_sequence_gate (
+        .clk         (clk),
+        .enable      (sequence_enable),
+        .test_enable (scan_en),
+        .gated_clk   (sequence_clk)
+    );
+
+    clock_gate u_answer_gate (
+        .clk         (clk),
+        .enable      (answer_enable),
+        .test_enable (scan_en),
+        .gated_clk   (answer_clk)
+    );
+
+    clock_gate u_status_gate (
+        .clk         (clk),
+        .enable      (state == GATHER),
+        .test_enable (scan_en),
+        .gated_clk   (status_clk)
+    );
+
     // ADDRESSED SLICE
     // Answers and status are picked by a one-hot register rather than by the
     // slice number, to keep the select off the wide multiplexers.
@@ -68,7 +102,7 @@ module job_sequencer (
     logic [116:0] status_answer;
     logic [116:0] status;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sequence_clk) begin
         if (state == IDLE) begin
             target <= 6'd1 << request_slice;
         end
@@ -86,10 +120,8 @@ module job_sequencer (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (state == GATHER) begin
-            status <= status_answer;
-        end
+    always_ff @(posedge status_clk) begin
+        status <= status_answer;
     end
 
     logic [4:0]  flags;
@@ -116,12 +148,10 @@ module job_sequencer (
     end
 
     // SEQUENCE
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sequence_clk) begin
         if (!rst_n) begin
             state <= IDLE;
             done <= 1'b0;
-            error <= 1'b0;
-            rdata <= 64'd0;
             cfg_valid <= 6'd0;
             ctl_arm <= 6'd0;
         end else begin
@@ -137,18 +167,12 @@ module job_sequencer (
                     end else if (request && request_write) begin
                         ctl_arm <= 6'd1 << request_slice;
                         done <= 1'b1;
-                        error <= 1'b0;
-                        rdata <= 64'd0;
                     end else if (request) begin
                         state <= GATHER;
                     end
                 end
 
                 WINDOW: begin
-                    // Only the addressed slice answers, so the answer is
-                    // loaded every cycle and kept from the cycle of cfg_done.
-                    error <= |(cfg_error & target);
-                    rdata <= window_answer;
                     if (|(cfg_done & target)) begin
                         done <= 1'b1;
                         state <= IDLE;
@@ -161,11 +185,25 @@ module job_sequencer (
 
                 default: begin
                     done <= 1'b1;
-                    error <= 1'b0;
-                    rdata <= {32'd0, register_word};
                     state <= IDLE;
                 end
             endcase
+        end
+    end
+
+    // ANSWER
+    // Only the addressed slice answers, so the window answer is loaded every
+    // cycle and kept from the cycle of cfg_done.
+    always_ff @(posedge answer_clk) begin
+        if (!rst_n || reply_write) begin
+            error <= 1'b0;
+            rdata <= 64'd0;
+        end else if (state == WINDOW) begin
+            error <= |(cfg_error & target);
+            rdata <= window_answer;
+        end else begin
+            error <= 1'b0;
+            rdata <= {32'd0, register_word};
         end
     end
 
