@@ -87,10 +87,21 @@ module report_collector (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (taken) begin
-            beat_data <= offered_data;
-        end
+    // The input register is clocked while a slice is served rather than on
+    // each taken beat, because rpt_valid arrives from the slice too late for
+    // a gate enable. Beats are read only with beat_valid or after rpt_ready
+    // has fallen, so the words loaded between beats are never used.
+    logic input_clk;
+
+    clock_gate u_input_gate (
+        .clk         (clk),
+        .enable      (|rpt_ready),
+        .test_enable (scan_en),
+        .gated_clk   (input_clk)
+    );
+
+    always_ff @(posedge input_clk) begin
+        beat_data <= offered_data;
     end
 
     always_ff @(posedge clk) begin
@@ -110,20 +121,48 @@ module report_collector (
     logic [15:0] evm;
     logic        zero_reference;
 
-    always_ff @(posedge clk) begin
-        if (state == USER && beat_valid && count == 2'd0) begin
-            beat_a <= beat_data;
-        end
-        if (state == USER && beat_valid && count == 2'd1) begin
-            beat_b <= beat_data[63:16];
-        end
-        if (state == USER && beat_valid && count == 2'd2) begin
-            error_power <= beat_data[47:0];
-        end
+    logic user_beat;
+    logic beat_a_clk;
+    logic beat_b_clk;
+    logic error_clk;
+
+    assign user_beat = state == USER && beat_valid;
+
+    clock_gate u_beat_a_gate (
+        .clk         (clk),
+        .enable      (user_beat && count == 2'd0),
+        .test_enable (scan_en),
+        .gated_clk   (beat_a_clk)
+    );
+
+    clock_gate u_beat_b_gate (
+        .clk         (clk),
+        .enable      (user_beat && count == 2'd1),
+        .test_enable (scan_en),
+        .gated_clk   (beat_b_clk)
+    );
+
+    clock_gate u_error_gate (
+        .clk         (clk),
+        .enable      (user_beat && count == 2'd2),
+        .test_enable (scan_en),
+        .gated_clk   (error_clk)
+    );
+
+    always_ff @(posedge beat_a_clk) begin
+        beat_a <= beat_data;
+    end
+
+    always_ff @(posedge beat_b_clk) begin
+        beat_b <= beat_data[63:16];
+    end
+
+    always_ff @(posedge error_clk) begin
+        error_power <= beat_data[47:0];
     end
 
     // The reference beat stays in the input stage while the unit runs.
-    assign evm_start = state == USER && beat_valid && count == 2'd3;
+    assign evm_start = user_beat && count == 2'd3;
 
     evm_divsqrt u_evm (
         .clk             (clk),
@@ -138,12 +177,36 @@ module report_collector (
     );
 
     // PACKET SEQUENCE
+    // The registers that sample rpt_valid stay on clk, because it arrives
+    // from the slice too late for a gate enable. The round-robin mark and
+    // the beat count change only away from IDLE.
+    logic sequence_clk;
+
+    clock_gate u_sequence_gate (
+        .clk         (clk),
+        .enable      (state != IDLE || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (sequence_clk)
+    );
+
+    always_ff @(posedge sequence_clk) begin
+        if (!rst_n) begin
+            later <= 6'd0;
+            count <= 2'd0;
+        end else begin
+            if (user_beat) begin
+                count <= count + 2'd1;
+            end
+            if (space && beat_last && (state == HEADER_OUT || state == BEAT_B_OUT)) begin
+                later <= 6'b111110 << current;
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             state <= IDLE;
             current <= 3'd0;
-            later <= 6'd0;
-            count <= 2'd0;
             wanted <= 3'd0;
             rpt_ready <= 6'd0;
         end else begin
@@ -152,9 +215,6 @@ module report_collector (
             end
             if (taken && wanted == 3'd1) begin
                 rpt_ready <= 6'd0;
-            end
-            if (state == USER && beat_valid) begin
-                count <= count + 2'd1;
             end
 
             case (state)
@@ -175,7 +235,6 @@ module report_collector (
 
                 HEADER_OUT: begin
                     if (space && beat_last) begin
-                        later <= 6'b111110 << current;
                         state <= IDLE;
                     end else if (space) begin
                         wanted <= 3'd4;
@@ -204,7 +263,6 @@ module report_collector (
 
                 default: begin
                     if (space && beat_last) begin
-                        later <= 6'b111110 << current;
                         state <= IDLE;
                     end else if (space) begin
                         wanted <= 3'd4;
@@ -252,13 +310,25 @@ module report_collector (
         end
     end
 
+    // The port registers follow res_tready on clk. The skid entry is
+    // clocked only by a push, which covers every word that it can hold.
+    logic skid_clk;
+
+    clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (push || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clk)
+    );
+
     always_ff @(posedge clk) begin
         if (advance) begin
             res_tdata <= skid_valid ? skid_data : push_data;
         end
-        if (!skid_valid) begin
-            skid_data <= push_data;
-        end
+    end
+
+    always_ff @(posedge skid_clk) begin
+        skid_data <= push_data;
     end
 
     // The last and header flags are reset, so that they are never unknown.
@@ -266,17 +336,19 @@ module report_collector (
         if (!rst_n) begin
             res_tlast <= 1'b0;
             res_tuser <= 1'b0;
+        end else if (advance) begin
+            res_tlast <= skid_valid ? skid_last : push_last;
+            res_tuser <= skid_valid ? skid_header : push_header;
+        end
+    end
+
+    always_ff @(posedge skid_clk) begin
+        if (!rst_n) begin
             skid_last <= 1'b0;
             skid_header <= 1'b0;
         end else begin
-            if (advance) begin
-                res_tlast <= skid_valid ? skid_last : push_last;
-                res_tuser <= skid_valid ? skid_header : push_header;
-            end
-            if (!skid_valid) begin
-                skid_last <= push_last;
-                skid_header <= push_header;
-            end
+            skid_last <= push_last;
+            skid_header <= push_header;
         end
     end
 
