@@ -42,16 +42,28 @@ module bin_skid (
     end
 
     // DATA
+    // The output register stays on clk, because it loads with the slice's
+    // bin_ready, which arrives too late for a gate enable. The skid entry is
+    // clocked only when a word is taken, as every word that it holds is one.
+    logic skid_clk;
+
+    clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (accept),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clk)
+    );
+
     always_ff @(posedge clk) begin
         if (advance) begin
             out_data <= skid_valid ? skid_data : in_data;
             out_tag <= skid_valid ? skid_tag : in_tag;
         end
+    end
 
-        if (!skid_valid) begin
-            skid_data <= in_data;
-            skid_tag <= in_tag;
-        end
+    always_ff @(posedge skid_clk) begin
+        skid_data <= in_data;
+        skid_tag <= in_tag;
     end
 
 endmodule
