@@ -5,6 +5,7 @@ module sums_queue #(
   parameter int WIDTH = IMAGE ? 158 : 204
 ) (
   input  logic                        clk,
+  input  logic                        unit_clk,
   input  logic                        scan_en,
   input  logic                        rst_n,
   input  logic                        pass_start,
@@ -111,7 +112,7 @@ module sums_queue #(
 
   // ENGINE
   // The first flush of a user in a pass is written without a read.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       state <= ENGINE_IDLE;
       active <= 2'd0;
@@ -142,15 +143,28 @@ module sums_queue #(
   assign mem_addr = entry_user[active];
   assign mem_wdata = entry_data[active];
 
-  always_ff @(posedge clk) begin
+  // TOUCHED VECTOR
+  logic touched_load;
+  logic touched_clk;
+
+  assign touched_load = !rst_n || pass_start || (state == ENGINE_WRITE);
+
+  clock_gate u_touched_gate (
+    .clk         (clk),
+    .enable      (touched_load),
+    .test_enable (scan_en),
+    .gated_clk   (touched_clk)
+  );
+
+  always_ff @(posedge touched_clk) begin
     if (!rst_n) begin
       touched <= 64'd0;
     end
     else if (pass_start) begin
       touched <= 64'd0;
     end
-    else if (state == ENGINE_WRITE) begin
-      touched[entry_user[active]] <= 1'b1;
+    else begin
+      touched <= touched | (64'd1 << entry_user[active]);
     end
   end
 
@@ -230,7 +244,7 @@ module sums_queue #(
   assign allocate_first = !touched[landing_user[take_lane]]
                        && !((state == ENGINE_WRITE) && (entry_user[active] == landing_user[take_lane]));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
       entry_user <= '0;
@@ -250,24 +264,39 @@ module sums_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      if ((state == ENGINE_ADD) && (active == 2'(entry))) begin
-        entry_data[entry] <= add_sum;
+  // Each entry's data has its own clock, open in the cycles that write it.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic             add_here;
+    logic             load;
+    logic             data_clk;
+    logic [WIDTH-1:0] data;
+
+    assign add_here = ((state == ENGINE_ADD) && (active == 2'(entry))) || (merge && (merge_entry == 2'(entry)));
+    assign load = add_here || (allocate && (allocate_entry == 2'(entry)));
+
+    clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      if (add_here) begin
+        data <= add_sum;
       end
-      else if (merge && (merge_entry == 2'(entry))) begin
-        entry_data[entry] <= add_sum;
-      end
-      else if (allocate && (allocate_entry == 2'(entry))) begin
-        entry_data[entry] <= landing_data[take_lane];
+      else begin
+        data <= landing_data[take_lane];
       end
     end
+
+    assign entry_data[entry] = data;
   end
 
   // LANDING REGISTERS
   // Each lane has its own landing register, which waits a few cycles at most. It is free again long before
   // the lane flushes the same set again, at least 12 cycles later.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       landing_valid <= '0;
       landing_user <= '0;
@@ -285,12 +314,22 @@ module sums_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (fl_valid[lane]) begin
-        landing_data[lane] <= fl_data[lane];
-      end
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_landing
+    logic             data_clk;
+    logic [WIDTH-1:0] data;
+
+    clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (fl_valid[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      data <= fl_data[lane];
     end
+
+    assign landing_data[lane] = data;
   end
 
   // USER MATCHES
@@ -316,7 +355,7 @@ module sums_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       landing_match <= '0;
     end

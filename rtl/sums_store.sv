@@ -23,6 +23,21 @@ module sums_store #(
   localparam int OWN_WIDTH = 204;     // fit layout, the widest own layout
   localparam int IMAGE_WIDTH = 158;
 
+  // UNIT CLOCK
+  // The store works while a flush is in flight, a pass starts or a read is served.
+  logic unit_enable;
+  logic unit_clk;
+  logic read_pending;
+
+  assign unit_enable = !rst_n || busy || pass_start || rd_en || read_pending;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // FLUSH SPLIT
   logic [LANES-1:0]                  own_valid;
   logic [LANES-1:0]                  image_valid;
@@ -52,6 +67,7 @@ module sums_store #(
     .IMAGE (1'b0)
   ) u_own_queue (
     .clk        (clk),
+    .unit_clk   (unit_clk),
     .scan_en    (scan_en),
     .rst_n      (rst_n),
     .pass_start (pass_start),
@@ -94,6 +110,7 @@ module sums_store #(
     .IMAGE (1'b1)
   ) u_image_queue (
     .clk        (clk),
+    .unit_clk   (unit_clk),
     .scan_en    (scan_en),
     .rst_n      (rst_n),
     .pass_start (pass_start),
@@ -126,11 +143,11 @@ module sums_store #(
 
   // READ PORT
   // Bits above each layout are never written with ones, so only the used bits are registered.
-  logic                 read_pending;
   logic                 read_set;
+  logic                 read_clk;
   logic [OWN_WIDTH-1:0] read_data;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
       read_set <= 1'b0;
@@ -141,14 +158,19 @@ module sums_store #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      if (read_set) begin
-        read_data <= {{(OWN_WIDTH-IMAGE_WIDTH){1'b0}}, image_rdata[IMAGE_WIDTH-1:0]};
-      end
-      else begin
-        read_data <= own_rdata[OWN_WIDTH-1:0];
-      end
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (read_set) begin
+      read_data <= {{(OWN_WIDTH-IMAGE_WIDTH){1'b0}}, image_rdata[IMAGE_WIDTH-1:0]};
+    end
+    else begin
+      read_data <= own_rdata[OWN_WIDTH-1:0];
     end
   end
 
