@@ -5,6 +5,7 @@ module div_radix4 #(
   parameter int QUO_WIDTH = 15
 ) (
   input  logic                 clk,
+  input  logic                 unit_clk,
   input  logic                 scan_en,
   input  logic                 rst_n,
   input  logic                 start,
@@ -87,7 +88,7 @@ module div_radix4 #(
 
   // ITERATION
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       steps_left <= '0;
       done <= 1'b0;
@@ -101,21 +102,59 @@ module div_radix4 #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The operands load at start, the quotient on every step and the
+  // remainder on both, each group on its own clock.
+  logic stepping;
+  logic step_load;
+  logic operand_clk;
+  logic step_clk;
+  logic quotient_clk;
+
+  assign stepping = (steps_left != '0);
+  assign step_load = start || stepping;
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (step_load),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  clock_gate u_quotient_gate (
+    .clk         (clk),
+    .enable      (stepping && !start),
+    .test_enable (scan_en),
+    .gated_clk   (quotient_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    divisor <= denominator;
+    divisor_triple <= triple_in;
+    overflow <= (numerator_upper >= COMPARE_WIDTH'(denominator));
+  end
+
+  always_ff @(posedge step_clk) begin
     if (start) begin
       partial_remainder <= numerator_wide[HIGH_WIDTH-1:SHIFT];
       low_bits <= numerator_wide[SHIFT-1:0];
-      divisor <= denominator;
-      divisor_triple <= triple_in;
-      overflow <= (numerator_upper >= COMPARE_WIDTH'(denominator));
-    end else if (steps_left != '0) begin
+    end else begin
       partial_remainder <= next_remainder;
       low_bits <= low_bits << 2;
-      quotient_bits <= SHIFT'({quotient_bits, digit});
     end
   end
 
-  assign busy = (steps_left != '0);
+  always_ff @(posedge quotient_clk) begin
+    quotient_bits <= SHIFT'({quotient_bits, digit});
+  end
+
+  assign busy = stepping;
   assign quotient = quotient_bits[QUO_WIDTH-1:0];
   assign remainder = partial_remainder;
 

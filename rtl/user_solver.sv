@@ -105,6 +105,21 @@ module user_solver (
   logic [1:0] slot_hold_f;
   logic [1:0] slot_hold_t;
 
+  // UNIT CLOCK
+
+  // The solver's registers run from its start until the cycle after done.
+  logic unit_enable;
+  logic unit_clk;
+
+  assign unit_enable = !rst_n || start || (state != STATE_IDLE) || done;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // USER ISSUE
 
   logic [63:0] lowest;
@@ -117,6 +132,9 @@ module user_solver (
   logic        issue;
   logic        recip_finished;
   logic        solve_finished;
+  logic        reload;
+  logic        remaining_load;
+  logic        remaining_clk;
 
   // Lowest remaining user
   assign lowest = remaining & (~remaining + 64'd1);
@@ -133,7 +151,7 @@ module user_solver (
   // The next user is looked up in the two cycles before its issue. Issues
   // are at least SOLVE_SPACING cycles apart, and a reload of remaining
   // waits two cycles.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     next_user <= lowest_user;
     next_valid <= (remaining != '0);
     next_final <= ((remaining & ~next_onehot) == '0);
@@ -150,10 +168,30 @@ module user_solver (
                         ? (solve_at[S_IMAGE_WRITE - 1] && (stage_slot[S_IMAGE_WRITE - 1] == final_slot))
                         : (remaining == '0);
 
-  always_ff @(posedge clk) begin
+  // Remaining users
+  assign reload = ((state == STATE_IDLE) && start) || ((state == STATE_RECIP) && recip_finished);
+  assign remaining_load = !rst_n || issue || reload;
+
+  clock_gate u_remaining_gate (
+    .clk         (clk),
+    .enable      (remaining_load),
+    .test_enable (scan_en),
+    .gated_clk   (remaining_clk)
+  );
+
+  always_ff @(posedge remaining_clk) begin
+    if (!rst_n) begin
+      remaining <= '0;
+    end else if (reload) begin
+      remaining <= touched_own;
+    end else begin
+      remaining <= remaining & ~next_onehot;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
-      remaining <= '0;
       spacing_count <= '0;
       spacing_done <= 1'b0;
       newest_slot <= 1'b0;
@@ -164,7 +202,6 @@ module user_solver (
       done <= 1'b0;
 
       if (issue) begin
-        remaining <= remaining & ~next_onehot;
         spacing_count <= (state == STATE_RECIP) ? 5'(RECIP_SPACING - 1) : 5'(SOLVE_SPACING - 1);
         spacing_done <= 1'b0;
         newest_slot <= ~newest_slot;
@@ -181,7 +218,6 @@ module user_solver (
         STATE_IDLE: begin
           if (start) begin
             state <= recip_step ? STATE_RECIP : STATE_SOLVE;
-            remaining <= touched_own;
             final_issued <= 1'b0;
             spacing_count <= 5'd2;
             spacing_done <= 1'b0;
@@ -190,7 +226,6 @@ module user_solver (
         STATE_RECIP: begin
           if (recip_finished) begin
             state <= STATE_SOLVE;
-            remaining <= touched_own;
             final_issued <= 1'b0;
             spacing_count <= 5'd2;
             spacing_done <= 1'b0;
@@ -211,7 +246,7 @@ module user_solver (
 
   // STAGE TOKENS
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       solve_at <= '0;
       recip_at <= '0;
@@ -223,7 +258,7 @@ module user_solver (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (issue) begin
       slot_user[~newest_slot] <= next_user;
       slot_image[~newest_slot] <= next_image;
@@ -238,18 +273,27 @@ module user_solver (
   logic signed [28:0] own_e;
   logic signed [37:0] wide_a;   // EK, or KK in the reciprocal step
   logic signed [31:0] wide_b;   // ES, or SS in the reciprocal step
+  logic               own_load;
+  logic               own_clk;
 
-  always_ff @(posedge clk) begin
-    if (solve_at[S_OWN_DATA] || recip_at[R_OWN_DATA]) begin
-      own_n <= sum_rd_data[13:0];
-      own_k <= sum_rd_data[36:14];
-      own_s <= sum_rd_data[53:37];
-      own_e <= sum_rd_data[133:105];
-    end
+  assign own_load = solve_at[S_OWN_DATA] || recip_at[R_OWN_DATA];
+
+  clock_gate u_own_gate (
+    .clk         (clk),
+    .enable      (own_load),
+    .test_enable (scan_en),
+    .gated_clk   (own_clk)
+  );
+
+  always_ff @(posedge own_clk) begin
+    own_n <= sum_rd_data[13:0];
+    own_k <= sum_rd_data[36:14];
+    own_s <= sum_rd_data[53:37];
+    own_e <= sum_rd_data[133:105];
     if (recip_at[R_OWN_DATA]) begin
       wide_a <= {8'd0, sum_rd_data[83:54]};
       wide_b <= {11'd0, sum_rd_data[104:84]};
-    end else if (solve_at[S_OWN_DATA]) begin
+    end else begin
       wide_a <= sum_rd_data[171:134];
       wide_b <= sum_rd_data[203:172];
     end
@@ -327,13 +371,13 @@ module user_solver (
   end
 
   // Operand registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     mul_a_q <= mul_a;
     mul_b_q <= mul_b;
     mul_negate_q <= mul_negate;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       add_two_bias <= 1'b0;
       add_e_bias <= 1'b0;
@@ -379,16 +423,23 @@ module user_solver (
   logic [53:0] mul_sum_q;
   logic [53:0] mul_carry_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     mul_sum_q <= mul_tree_sum;
     mul_carry_q <= mul_tree_carry;
   end
 
   // Add stage
-  always_ff @(posedge clk) begin
-    if (mul_valid) begin
-      mul_acc <= mul_sum_q + mul_carry_q;
-    end
+  logic mul_acc_clk;
+
+  clock_gate u_mul_acc_gate (
+    .clk         (clk),
+    .enable      (mul_valid),
+    .test_enable (scan_en),
+    .gated_clk   (mul_acc_clk)
+  );
+
+  always_ff @(posedge mul_acc_clk) begin
+    mul_acc <= mul_sum_q + mul_carry_q;
   end
 
   // RECIPROCAL MULTIPLIER
@@ -415,7 +466,7 @@ module user_solver (
   logic [15:0] scale_b;
   logic [5:0]  scale_shift;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       sel_scale_f <= 1'b0;
       sel_scale_t <= 1'b0;
@@ -478,7 +529,7 @@ module user_solver (
   logic [4:0]         scale_product_target;
 
   // Tree and add stages
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     scale_sum_q <= scale_tree_sum;
     scale_carry_q <= scale_tree_carry;
     scale_shift_q <= scale_shift;
@@ -486,7 +537,7 @@ module user_solver (
     scale_product_shift <= scale_shift_q;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       scale_target_q <= '0;
       scale_product_target <= '0;
@@ -507,23 +558,36 @@ module user_solver (
   logic signed [15:0] step_real;
   logic signed [15:0] step_imag;
 
-  // Destination registers
-  always_ff @(posedge clk) begin
-    if (scale_product_target[0]) begin
-      delta_f <= scale_result;
-    end
-    if (scale_product_target[1]) begin
-      delta_t <= scale_result;
-    end
-    if (scale_product_target[2]) begin
-      delta_p <= scale_result;
-    end
-    if (scale_product_target[3]) begin
-      step_real <= scale_result;
-    end
-    if (scale_product_target[4]) begin
-      step_imag <= scale_result;
-    end
+  // Destination registers, each on its own clock
+  logic [4:0] target_clk;
+
+  for (genvar target = 0; target < 5; target++) begin : g_target
+    clock_gate u_target_gate (
+      .clk         (clk),
+      .enable      (scale_product_target[target]),
+      .test_enable (scan_en),
+      .gated_clk   (target_clk[target])
+    );
+  end
+
+  always_ff @(posedge target_clk[0]) begin
+    delta_f <= scale_result;
+  end
+
+  always_ff @(posedge target_clk[1]) begin
+    delta_t <= scale_result;
+  end
+
+  always_ff @(posedge target_clk[2]) begin
+    delta_p <= scale_result;
+  end
+
+  always_ff @(posedge target_clk[3]) begin
+    step_real <= scale_result;
+  end
+
+  always_ff @(posedge target_clk[4]) begin
+    step_imag <= scale_result;
   end
 
   // NORMALIZER
@@ -546,7 +610,7 @@ module user_solver (
   logic        normalize_zero;
   logic [5:0]  normalize_exp;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       sel_normalize_n <= 1'b0;
       sel_normalize_acc <= 1'b0;
@@ -593,7 +657,7 @@ module user_solver (
     fine = 15'(normalize_coarse >> (3'd7 - bit_zeros));
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     normalize_coarse <= coarse;
     normalize_bytes <= byte_zeros;
     normalize_mant <= fine;
@@ -619,6 +683,7 @@ module user_solver (
     .QUO_WIDTH (15)
   ) u_divider (
     .clk         (clk),
+    .unit_clk    (unit_clk),
     .scan_en     (scan_en),
     .rst_n       (rst_n),
     .start       (divide_start),
@@ -638,26 +703,67 @@ module user_solver (
 
   // RECIPROCALS AND FLAGS
 
-  // Reciprocal word fields
-  always_ff @(posedge clk) begin
-    if (solve_at[S_RECIP_DATA]) begin
+  // Reciprocal word fields, grouped by the steps that write them
+  logic freq_time_load;
+  logic count_freq_load;
+  logic freq_time_clk;
+  logic count_freq_clk;
+  logic recip_t_clk;
+
+  assign freq_time_load = solve_at[S_RECIP_DATA] || recip_at[R_TIME_DIVIDE];
+  assign count_freq_load = solve_at[S_RECIP_DATA] || recip_at[R_FREQ_DIVIDE];
+
+  clock_gate u_freq_time_gate (
+    .clk         (clk),
+    .enable      (freq_time_load),
+    .test_enable (scan_en),
+    .gated_clk   (freq_time_clk)
+  );
+
+  clock_gate u_count_freq_gate (
+    .clk         (clk),
+    .enable      (count_freq_load),
+    .test_enable (scan_en),
+    .gated_clk   (count_freq_clk)
+  );
+
+  clock_gate u_recip_t_gate (
+    .clk         (clk),
+    .enable      (solve_at[S_RECIP_DATA]),
+    .test_enable (scan_en),
+    .gated_clk   (recip_t_clk)
+  );
+
+  always_ff @(posedge freq_time_clk) begin
+    if (recip_at[R_TIME_DIVIDE]) begin
+      recip_f <= recip_result;
+      exp_t <= normalize_exp;
+    end else begin
       recip_f <= corr_rdata[14:0];
-      exp_f <= corr_rdata[20:15];
-      recip_t <= corr_rdata[35:21];
       exp_t <= corr_rdata[41:36];
+    end
+  end
+
+  always_ff @(posedge count_freq_clk) begin
+    if (recip_at[R_FREQ_DIVIDE]) begin
+      recip_n <= recip_result;
+      exp_f <= normalize_exp;
+    end else begin
       recip_n <= corr_rdata[56:42];
+      exp_f <= corr_rdata[20:15];
+    end
+  end
+
+  always_ff @(posedge recip_t_clk) begin
+    recip_t <= corr_rdata[35:21];
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (solve_at[S_RECIP_DATA]) begin
       exp_n <= corr_rdata[62:57];
     end
     if (recip_at[R_COUNT_DIVIDE]) begin
       exp_n <= normalize_exp;
-    end
-    if (recip_at[R_FREQ_DIVIDE]) begin
-      recip_n <= recip_result;
-      exp_f <= normalize_exp;
-    end
-    if (recip_at[R_TIME_DIVIDE]) begin
-      recip_f <= recip_result;
-      exp_t <= normalize_exp;
     end
     if (solve_at[S_DIVIDE]) begin
       image_shift <= 6'd47 - normalize_count;
@@ -680,16 +786,32 @@ module user_solver (
   logic [15:0]        new_freq;
   logic [15:0]        new_coef_real;
 
-  always_ff @(posedge clk) begin
-    if (solve_at[S_ROT_DATA]) begin
-      phi <= corr_rdata[15:0];
-      tau <= corr_rdata[31:16];
-      freq <= corr_rdata[47:32];
-    end
-    if (solve_at[S_IMAGE_WORD_DATA]) begin
-      coef_real <= corr_rdata[15:0];
-      coef_imag <= corr_rdata[31:16];
-    end
+  logic rotation_clk;
+  logic coef_clk;
+
+  clock_gate u_rotation_gate (
+    .clk         (clk),
+    .enable      (solve_at[S_ROT_DATA]),
+    .test_enable (scan_en),
+    .gated_clk   (rotation_clk)
+  );
+
+  clock_gate u_coef_gate (
+    .clk         (clk),
+    .enable      (solve_at[S_IMAGE_WORD_DATA]),
+    .test_enable (scan_en),
+    .gated_clk   (coef_clk)
+  );
+
+  always_ff @(posedge rotation_clk) begin
+    phi <= corr_rdata[15:0];
+    tau <= corr_rdata[31:16];
+    freq <= corr_rdata[47:32];
+  end
+
+  always_ff @(posedge coef_clk) begin
+    coef_real <= corr_rdata[15:0];
+    coef_imag <= corr_rdata[31:16];
   end
 
   function automatic logic [15:0] add_saturated(input logic [15:0] left, input logic [15:0] right);
@@ -714,14 +836,30 @@ module user_solver (
   assign freq_next = freq + delta_f;
   assign rot_flags = {3'b000, slot_kept[rot_slot], slot_hold_t[rot_slot], slot_hold_f[rot_slot]};
 
-  always_ff @(posedge clk) begin
-    if (solve_at[S_ROT_WRITE - 1]) begin
-      new_phi <= phi_next;
-      new_freq <= freq_next;
-    end
-    if (solve_at[S_REAL_SCALE + 3]) begin
-      new_coef_real <= add_saturated(coef_real, step_real);
-    end
+  logic new_rotation_clk;
+  logic new_coef_clk;
+
+  clock_gate u_new_rotation_gate (
+    .clk         (clk),
+    .enable      (solve_at[S_ROT_WRITE - 1]),
+    .test_enable (scan_en),
+    .gated_clk   (new_rotation_clk)
+  );
+
+  clock_gate u_new_coef_gate (
+    .clk         (clk),
+    .enable      (solve_at[S_REAL_SCALE + 3]),
+    .test_enable (scan_en),
+    .gated_clk   (new_coef_clk)
+  );
+
+  always_ff @(posedge new_rotation_clk) begin
+    new_phi <= phi_next;
+    new_freq <= freq_next;
+  end
+
+  always_ff @(posedge new_coef_clk) begin
+    new_coef_real <= add_saturated(coef_real, step_real);
   end
 
   // MEMORY REQUESTS
@@ -746,7 +884,7 @@ module user_solver (
   assign image_write_user = slot_user[stage_slot[S_IMAGE_WRITE - 1]];
   assign recip_write_user = slot_user[stage_slot[R_WRITE - 1]];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       sum_rd_en <= 1'b0;
       sum_rd_set <= 1'b0;
@@ -795,12 +933,24 @@ module user_solver (
   end
 
   // Write data
-  always_ff @(posedge clk) begin
+  logic write_load;
+  logic write_clk;
+
+  assign write_load = solve_at[S_ROT_WRITE - 1] || solve_at[S_IMAGE_WRITE - 1] || recip_at[R_WRITE - 1];
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (solve_at[S_ROT_WRITE - 1]) begin
       corr_wdata <= {10'd0, rot_flags, freq_next, tau_next, phi_next};
     end else if (solve_at[S_IMAGE_WRITE - 1]) begin
       corr_wdata <= {new_freq, new_phi, add_saturated(coef_imag, step_imag), new_coef_real};
-    end else if (recip_at[R_WRITE - 1]) begin
+    end else begin
       corr_wdata <= {1'b0, exp_n, recip_n, exp_t, recip_result, exp_f, recip_f};
     end
   end
