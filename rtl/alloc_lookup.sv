@@ -55,6 +55,8 @@ module alloc_lookup #(
   // READ DATA
   logic lane_pending;
   logic cfg_pending;
+  logic lane_data_clk;
+  logic cfg_data_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -67,13 +69,26 @@ module alloc_lookup #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lane_pending) begin
-      rd_data <= map_rdata;
-    end
-    if (cfg_pending) begin
-      cfg_rdata <= map_rdata;
-    end
+  clock_gate u_lane_data_gate (
+    .clk         (clk),
+    .enable      (lane_pending),
+    .test_enable (scan_en),
+    .gated_clk   (lane_data_clk)
+  );
+
+  clock_gate u_cfg_data_gate (
+    .clk         (clk),
+    .enable      (cfg_pending),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_data_clk)
+  );
+
+  always_ff @(posedge lane_data_clk) begin
+    rd_data <= map_rdata;
+  end
+
+  always_ff @(posedge cfg_data_clk) begin
+    cfg_rdata <= map_rdata;
   end
 
 endmodule

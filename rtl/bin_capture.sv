@@ -48,6 +48,7 @@ module bin_capture (
   logic [2:0]       fill;
   logic [2:0]       fill_next;
   logic             pop;
+  logic             store_closed;
 
   assign pop = (fill != 3'd0) && !analyzing;
 
@@ -61,7 +62,22 @@ module bin_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // CONTROL CLOCK
+  // Control registers change only around a beat: as it lands, as it leaves the buffer, while an event
+  // pulse clears and while the store is closed.
+  logic control_active;
+  logic control_clk;
+
+  assign control_active = !rst_n || edge_valid || pop || store_closed || slot_start || slot_complete || tag_error || wr_en;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_active),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       write_pointer <= 2'd0;
       read_pointer <= 2'd0;
@@ -78,9 +94,18 @@ module bin_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (edge_valid) begin
-      entry[write_pointer] <= {edge_tag, edge_data};
+  for (genvar index = 0; index < 4; index++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (edge_valid && (write_pointer == 2'(index))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[index] <= {edge_tag, edge_data};
     end
   end
 
@@ -110,7 +135,6 @@ module bin_capture (
   logic       capturing;
   logic [3:0] expected_symbol;
   logic [8:0] expected_beat;
-  logic       store_closed;
   logic       store_open;
   logic       take_start;
   logic       take_beat;
@@ -120,7 +144,7 @@ module bin_capture (
 
   // Slice control lowers store_free some cycles after a slot completes. Keep the store closed
   // from completion until store_free is seen low, so a slot start in between is dropped.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       store_closed <= 1'b0;
     end
@@ -138,7 +162,7 @@ module bin_capture (
   assign take_beat = pop && capturing && head_expected;
   assign last_beat = (expected_symbol == LAST_SYMBOL) && (expected_beat == LAST_BEAT);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       capturing <= 1'b0;
     end
@@ -153,7 +177,7 @@ module bin_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (take_start) begin
       expected_symbol <= 4'd0;
       expected_beat <= 9'd1;
@@ -171,7 +195,7 @@ module bin_capture (
 
   // EVENTS
   // A slot start in the middle of a capture abandons that slot, so it counts as a tag error as well.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       slot_start <= 1'b0;
       slot_captured <= 1'b0;
@@ -188,29 +212,46 @@ module bin_capture (
 
   // WORD WRITE
   // The even beat stays in low_bins while the odd one is written, so it forms the low half of wr_data directly.
+  logic        low_load;
+  logic        high_load;
+  logic        low_clk;
+  logic        high_clk;
   logic [63:0] low_bins;
   logic [63:0] high_bins;
 
-  always_ff @(posedge clk) begin
-    if ((take_start && store_open) || (take_beat && !expected_beat[0])) begin
-      low_bins <= head_bins;
-    end
+  assign low_load = (take_start && store_open) || (take_beat && !expected_beat[0]);
+  assign high_load = take_beat && expected_beat[0];
+
+  clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (low_load),
+    .test_enable (scan_en),
+    .gated_clk   (low_clk)
+  );
+
+  clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (high_load),
+    .test_enable (scan_en),
+    .gated_clk   (high_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    low_bins <= head_bins;
   end
 
-  always_ff @(posedge clk) begin
-    if (take_beat && expected_beat[0]) begin
-      high_bins <= head_bins;
-      wr_symbol <= expected_symbol;
-      wr_word <= expected_beat[8:1];
-    end
+  always_ff @(posedge high_clk) begin
+    high_bins <= head_bins;
+    wr_symbol <= expected_symbol;
+    wr_word <= expected_beat[8:1];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       wr_en <= 1'b0;
     end
     else begin
-      wr_en <= take_beat && expected_beat[0];
+      wr_en <= high_load;
     end
   end
 

@@ -93,14 +93,25 @@ module bin_store #(
   // A write's bank controls are formed from the capture's request and
   // registered, so writes reach the bank pins from flops. Reads keep the
   // two-cycle answer, since capture and analysis never overlap.
-  bank_select_t write_select;
-  logic [8:0]        write_ce;
-  logic [8:0][7:0]   write_address;
-  logic [127:0]      write_data;
+  bank_select_t    write_select;
+  logic            writing;
+  logic [8:0]      write_ce;
+  logic [8:0][7:0] write_address;
+  logic [127:0]    write_data;
+  logic            write_select_clk;
+  logic            write_clk;
 
   assign write_select = bank_select(wr_symbol, wr_word, wr_en, 1'b1);
+  assign writing = |write_ce;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_write_select_gate (
+    .clk         (clk),
+    .enable      (wr_en || writing || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_select_clk)
+  );
+
+  always_ff @(posedge write_select_clk) begin
     if (!rst_n) begin
       write_ce <= 9'd0;
     end
@@ -109,11 +120,16 @@ module bin_store #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (wr_en) begin
-      write_address <= write_select.address;
-      write_data <= wr_data;
-    end
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (wr_en),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_address <= write_select.address;
+    write_data <= wr_data;
   end
 
   // READ SELECT
@@ -137,13 +153,11 @@ module bin_store #(
   assign read_select = bank_select(read_symbol, read_word, read_active, 1'b0);
 
   // BANK CONTROL
-  logic              writing;
   logic [8:0]        bank_ce;
   logic [8:0]        bank_we;
   logic [8:0][7:0]   bank_address;
   logic [8:0][127:0] bank_rdata;
 
-  assign writing = |write_ce;
   assign bank_ce = writing ? write_ce : read_select.ce;
   assign bank_we = write_ce;
   assign bank_address = writing ? write_address : read_select.address;
@@ -247,6 +261,7 @@ module bin_store #(
   logic       upper_from_bank8;
   logic       word_from_upper;
   logic       mirror_from_upper;
+  logic       route_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -257,29 +272,40 @@ module bin_store #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_active) begin
-      lower_bank <= read_select.lower_bank;
-      upper_bank <= read_select.upper_bank;
-      lower_from_bank8 <= read_select.lower_in_bank8;
-      upper_from_bank8 <= read_select.upper_in_bank8;
-      word_from_upper <= read_select.word_upper;
-      mirror_from_upper <= !read_select.word_upper && !read_select.word_middle;
-    end
+  clock_gate u_route_gate (
+    .clk         (clk),
+    .enable      (read_active),
+    .test_enable (scan_en),
+    .gated_clk   (route_clk)
+  );
+
+  always_ff @(posedge route_clk) begin
+    lower_bank <= read_select.lower_bank;
+    upper_bank <= read_select.upper_bank;
+    lower_from_bank8 <= read_select.lower_in_bank8;
+    upper_from_bank8 <= read_select.upper_in_bank8;
+    word_from_upper <= read_select.word_upper;
+    mirror_from_upper <= !read_select.word_upper && !read_select.word_middle;
   end
 
   // GROUP MULTIPLEXERS
   logic [127:0] lower_data;
   logic [127:0] upper_data;
+  logic         read_data_clk;
 
   assign lower_data = lower_from_bank8 ? bank_rdata[8] : bank_rdata[{1'b0, lower_bank}];
   assign upper_data = upper_from_bank8 ? bank_rdata[8] : bank_rdata[{1'b1, upper_bank}];
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      rd_data_word <= word_from_upper ? upper_data : lower_data;
-      rd_data_mirror <= mirror_from_upper ? upper_data : lower_data;
-    end
+  clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    rd_data_word <= word_from_upper ? upper_data : lower_data;
+    rd_data_mirror <= mirror_from_upper ? upper_data : lower_data;
   end
 
 endmodule

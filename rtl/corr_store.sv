@@ -84,6 +84,7 @@ module corr_store #(
   // One register serves every requester. It loads only after a read, because the macro output is unknown otherwise.
   logic        read_pending;
   logic [63:0] read_data;
+  logic        read_data_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -94,10 +95,15 @@ module corr_store #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      read_data <= memory_rdata;
-    end
+  clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    read_data <= memory_rdata;
   end
 
   assign rd_data = read_data;
