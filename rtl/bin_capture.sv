@@ -95,7 +95,8 @@ module bin_capture (
   end
 
   for (genvar index = 0; index < 4; index++) begin : g_entry
-    logic entry_clk;
+    logic        entry_clk;
+    logic [76:0] stored;
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -105,8 +106,10 @@ module bin_capture (
     );
 
     always_ff @(posedge entry_clk) begin
-      entry[index] <= {edge_tag, edge_data};
+      stored <= {edge_tag, edge_data};
     end
+
+    assign entry[index] = stored;
   end
 
   // Ready is computed from the fill after this edge, so one more beat can land while it falls.
