@@ -200,52 +200,132 @@ module slice_ctrl #(
   end
 
   // SLOT NUMBERS
-  always_ff @(posedge clk) begin
+  logic slot_held;
+  logic slot_count_clk;
+  logic capture_slot_clk;
+  logic held_slot_clk;
+  logic analyzed_slot_clk;
+
+  assign slot_held = !slot_captured && capturing && slot_complete;
+
+  clock_gate u_slot_count_gate (
+    .clk         (clk),
+    .enable      (slot_start || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (slot_count_clk)
+  );
+
+  clock_gate u_capture_slot_gate (
+    .clk         (clk),
+    .enable      (slot_captured || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (capture_slot_clk)
+  );
+
+  clock_gate u_held_slot_gate (
+    .clk         (clk),
+    .enable      (slot_held || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (held_slot_clk)
+  );
+
+  clock_gate u_analyzed_slot_gate (
+    .clk         (clk),
+    .enable      (job_start || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (analyzed_slot_clk)
+  );
+
+  always_ff @(posedge slot_count_clk) begin
     if (!rst_n) begin
       slot_count <= 16'hFFFF;
+    end
+    else begin
+      slot_count <= slot_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge capture_slot_clk) begin
+    if (!rst_n) begin
       capture_slot <= 16'd0;
+    end
+    else begin
+      capture_slot <= slot_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge held_slot_clk) begin
+    if (!rst_n) begin
       held_slot <= 16'd0;
+    end
+    else begin
+      held_slot <= capture_slot;
+    end
+  end
+
+  always_ff @(posedge analyzed_slot_clk) begin
+    if (!rst_n) begin
       analyzed_slot <= 16'd0;
     end
     else begin
-      if (slot_start) begin
-        slot_count <= slot_count + 16'd1;
-      end
-      if (slot_captured) begin
-        capture_slot <= slot_count + 16'd1;
-      end
-      else if (capturing && slot_complete) begin
-        held_slot <= capture_slot;
-      end
-      if (job_start) begin
-        analyzed_slot <= held_slot;
-      end
+      analyzed_slot <= held_slot;
     end
   end
 
   // JOBS
+  logic job_slot_clk;
+  logic missed_slot_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= 1'b0;
-      job_slot <= 16'd0;
       missed_queued <= 1'b0;
-      missed_slot <= 16'd0;
     end
     else begin
       if (arm_request) begin
         armed <= 1'b1;
-        job_slot <= arm_slot;
       end
       else if (job_start || job_miss) begin
         armed <= 1'b0;
       end
       if (job_miss) begin
         missed_queued <= 1'b1;
-        missed_slot <= job_slot;
       end
       else if (begin_missed) begin
         missed_queued <= 1'b0;
       end
+    end
+  end
+
+  clock_gate u_job_slot_gate (
+    .clk         (clk),
+    .enable      (arm_request || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (job_slot_clk)
+  );
+
+  clock_gate u_missed_slot_gate (
+    .clk         (clk),
+    .enable      (job_miss || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (missed_slot_clk)
+  );
+
+  always_ff @(posedge job_slot_clk) begin
+    if (!rst_n) begin
+      job_slot <= 16'd0;
+    end
+    else begin
+      job_slot <= arm_slot;
+    end
+  end
+
+  always_ff @(posedge missed_slot_clk) begin
+    if (!rst_n) begin
+      missed_slot <= 16'd0;
+    end
+    else begin
+      missed_slot <= job_slot;
     end
   end
 
@@ -286,31 +366,86 @@ module slice_ctrl #(
 
   assign drop = slot_start && !slot_captured;
 
-  always_ff @(posedge clk) begin
+  // Each count has its own clock, opened by its event.
+  logic drops_clk;
+  logic releases_clk;
+  logic tag_errors_clk;
+  logic missed_clk;
+  logic since_report_clk;
+
+  clock_gate u_drops_gate (
+    .clk         (clk),
+    .enable      (drop || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (drops_clk)
+  );
+
+  clock_gate u_releases_gate (
+    .clk         (clk),
+    .enable      (job_release || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (releases_clk)
+  );
+
+  clock_gate u_tag_errors_gate (
+    .clk         (clk),
+    .enable      (tag_error || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (tag_errors_clk)
+  );
+
+  clock_gate u_missed_gate (
+    .clk         (clk),
+    .enable      (job_miss || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (missed_clk)
+  );
+
+  always_ff @(posedge drops_clk) begin
     if (!rst_n) begin
       drops <= 16'd0;
+    end
+    else begin
+      drops <= saturating_increment(drops);
+    end
+  end
+
+  always_ff @(posedge releases_clk) begin
+    if (!rst_n) begin
       releases <= 16'd0;
+    end
+    else begin
+      releases <= saturating_increment(releases);
+    end
+  end
+
+  always_ff @(posedge tag_errors_clk) begin
+    if (!rst_n) begin
       tag_errors <= 16'd0;
+    end
+    else begin
+      tag_errors <= saturating_increment(tag_errors);
+    end
+  end
+
+  always_ff @(posedge missed_clk) begin
+    if (!rst_n) begin
       missed <= 16'd0;
     end
     else begin
-      if (drop) begin
-        drops <= saturating_increment(drops);
-      end
-      if (job_release) begin
-        releases <= saturating_increment(releases);
-      end
-      if (tag_error) begin
-        tag_errors <= saturating_increment(tag_errors);
-      end
-      if (job_miss) begin
-        missed <= saturating_increment(missed);
-      end
+      missed <= saturating_increment(missed);
     end
   end
 
   // The header takes the counts of the cycle it is formed in, so an event in that cycle goes to the next report.
-  always_ff @(posedge clk) begin
+  clock_gate u_since_report_gate (
+    .clk         (clk),
+    .enable      (begin_results || begin_missed || drop || tag_error || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (since_report_clk)
+  );
+
+  always_ff @(posedge since_report_clk) begin
     if (!rst_n) begin
       drops_since_report <= 16'd0;
       tag_error_since_report <= 1'b0;
@@ -343,12 +478,21 @@ module slice_ctrl #(
   logic [2:0] pass_number;
   logic [1:0] guard;
   logic       pass_complete;
+  logic       sequence_clk;
 
   // Lane done flags still show the previous pass for a cycle after pass_start, so they are ignored for a few cycles.
   assign pass_complete = (run_state == RUN_PASS) && (guard == 2'd0) && (&lane_done) && !sums_busy;
   assign analysis_end = pass_complete && (pass_number == LAST_PASS);
 
-  always_ff @(posedge clk) begin
+  // The sequence leaves its idle state only on a job start and returns to it when the analysis ends.
+  clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (analyzing || job_start || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
     if (!rst_n) begin
       run_state <= RUN_IDLE;
       pass_number <= 3'd0;
@@ -405,11 +549,29 @@ module slice_ctrl #(
   logic [2:0] window_stage;
   logic       window_refused;
   logic       window_refuse_now;
+  logic       window_clk;
+  logic       window_data_clk;
 
   assign window_refuse_now = analyzing || pending;
   assign window_busy = cfg_request || (|window_stage);
 
-  always_ff @(posedge clk) begin
+  // The window's control runs from a request until its answer has been given, and the read data register
+  // loads once, in the answer's cycle.
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_busy || cfg_done || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  clock_gate u_window_data_gate (
+    .clk         (clk),
+    .enable      (window_stage[2] || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (window_data_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     if (!rst_n) begin
       window_stage <= 3'd0;
       window_refused <= 1'b0;
@@ -417,7 +579,6 @@ module slice_ctrl #(
       corr_cfg_en <= 1'b0;
       cfg_done <= 1'b0;
       cfg_error <= 1'b0;
-      cfg_rdata <= 64'd0;
     end
     else begin
       window_stage <= {window_stage[1:0], cfg_request};
@@ -430,17 +591,21 @@ module slice_ctrl #(
       end
       cfg_done <= window_stage[2];
       cfg_error <= window_stage[2] && window_refused;
-      if (window_stage[2]) begin
-        if (window_refused || cfg_request_write) begin
-          cfg_rdata <= 64'd0;
-        end
-        else if (cfg_request_space) begin
-          cfg_rdata <= corr_cfg_rdata;
-        end
-        else begin
-          cfg_rdata <= {32'd0, map_cfg_rdata};
-        end
-      end
+    end
+  end
+
+  always_ff @(posedge window_data_clk) begin
+    if (!rst_n) begin
+      cfg_rdata <= 64'd0;
+    end
+    else if (window_refused || cfg_request_write) begin
+      cfg_rdata <= 64'd0;
+    end
+    else if (cfg_request_space) begin
+      cfg_rdata <= corr_cfg_rdata;
+    end
+    else begin
+      cfg_rdata <= {32'd0, map_cfg_rdata};
     end
   end
 
