@@ -50,10 +50,26 @@ module slice_report (
     header = {HEADER_MARK, 3'd0, tag_flag, missed_flag, 3'd0, slot, users, 8'd0, drops};
   endfunction
 
+  // BUILDER CLOCK
+  // The builder runs from a report request until its last beat has been taken. The user scan and count
+  // follow the user vector by a cycle, and the vector changes only in states that stay open for that cycle.
+  report_state_t state;
+  logic          next_valid;
+  logic          builder_active;
+  logic          builder_clk;
+
+  assign builder_active = !rst_n || (state != REPORT_IDLE) || report_results || report_missed || next_valid || rpt_valid || end_results;
+
+  clock_gate u_builder_gate (
+    .clk         (clk),
+    .enable      (builder_active),
+    .test_enable (scan_en),
+    .gated_clk   (builder_clk)
+  );
+
   // OUTPUT STAGE
   // rpt_ready enables the port registers directly, because a source that only saw a registered ready could
   // not hold a beat until it is taken. The builder fills the next beat register one cycle after it empties.
-  logic        next_valid;
   logic [63:0] next_data;
   logic        next_last;
   logic        next_results;   // beat belongs to a results report
@@ -63,7 +79,7 @@ module slice_report (
 
   assign advance = !rpt_valid || rpt_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge builder_clk) begin
     if (!rst_n) begin
       rpt_valid <= 1'b0;
       rpt_data <= 64'd0;
@@ -97,7 +113,7 @@ module slice_report (
   logic        users_left;
   logic [5:0]  next_user;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge builder_clk) begin
     next_user <= 6'd0;
     for (int user = 63; user >= 0; user--) begin
       if (users[user]) begin
@@ -119,7 +135,7 @@ module slice_report (
     end
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge builder_clk) begin
     for (int part = 0; part < 8; part++) begin
       byte_counts[part] <= count_ones(users[8*part +: 8]);
     end
@@ -133,7 +149,6 @@ module slice_report (
   end
 
   // STAGED WORDS
-  report_state_t state;
   beat_t         beat;
   logic [1:0]    step;
   logic [5:0]    user;
@@ -143,16 +158,32 @@ module slice_report (
   logic [47:0]   error_power;
   logic [47:0]   reference_power;
 
-  always_ff @(posedge clk) begin
-    if ((state == REPORT_FETCH) && (step == 2'd2)) begin
-      rotation <= rep_rdata[50:0];
-      bin_count <= sum_rd_data[13:0];
-      error_power <= sum_rd_data[61:14];
-      reference_power <= sum_rd_data[109:62];
-    end
-    if ((state == REPORT_FETCH) && (step == 2'd3)) begin
-      coefficient <= rep_rdata[31:0];
-    end
+  logic          words_clk;
+  logic          coefficient_clk;
+
+  clock_gate u_words_gate (
+    .clk         (clk),
+    .enable      ((state == REPORT_FETCH) && (step == 2'd2)),
+    .test_enable (scan_en),
+    .gated_clk   (words_clk)
+  );
+
+  clock_gate u_coefficient_gate (
+    .clk         (clk),
+    .enable      ((state == REPORT_FETCH) && (step == 2'd3)),
+    .test_enable (scan_en),
+    .gated_clk   (coefficient_clk)
+  );
+
+  always_ff @(posedge words_clk) begin
+    rotation <= rep_rdata[50:0];
+    bin_count <= sum_rd_data[13:0];
+    error_power <= sum_rd_data[61:14];
+    reference_power <= sum_rd_data[109:62];
+  end
+
+  always_ff @(posedge coefficient_clk) begin
+    coefficient <= rep_rdata[31:0];
   end
 
   // SEQUENCE
@@ -160,7 +191,50 @@ module slice_report (
   assign begin_missed = (state == REPORT_IDLE) && !report_results && report_missed && !next_valid;
   assign load = begin_results || begin_missed || ((state == REPORT_SEND) && !next_valid);
 
-  always_ff @(posedge clk) begin
+  // NEXT BEAT
+  // The beat register loads only with load, which holds in reset as the rest of the builder does.
+  logic        next_data_clk;
+  logic [63:0] next_beat;
+
+  always_comb begin
+    case (state)
+      REPORT_IDLE: begin
+        next_beat = header(report_tag_error, 1'b1, missed_slot, 8'd0, report_drops);
+      end
+      REPORT_COUNT: begin
+        next_beat = header(report_tag_error, 1'b0, results_slot, user_count, report_drops);
+      end
+      default: begin
+        case (beat)
+          BEAT_A: begin
+            next_beat = {user, 2'd0, 4'd0, 1'b0, rotation[50:48], bin_count, 2'd0, coefficient};
+          end
+          BEAT_B: begin
+            next_beat = {rotation[31:16], rotation[47:32], rotation[15:0], 16'd0};
+          end
+          BEAT_ERR: begin
+            next_beat = {16'd0, error_power};
+          end
+          default: begin
+            next_beat = {16'd0, reference_power};
+          end
+        endcase
+      end
+    endcase
+  end
+
+  clock_gate u_next_data_gate (
+    .clk         (clk),
+    .enable      (rst_n && load),
+    .test_enable (scan_en),
+    .gated_clk   (next_data_clk)
+  );
+
+  always_ff @(posedge next_data_clk) begin
+    next_data <= next_beat;
+  end
+
+  always_ff @(posedge builder_clk) begin
     if (!rst_n) begin
       state <= REPORT_IDLE;
       beat <= BEAT_A;
@@ -186,7 +260,6 @@ module slice_report (
             users <= touched_own;
           end
           else if (begin_missed) begin
-            next_data <= header(report_tag_error, 1'b1, missed_slot, 8'd0, report_drops);
             next_last <= 1'b1;
             next_results <= 1'b0;
           end
@@ -197,7 +270,6 @@ module slice_report (
             step <= 2'd1;
           end
           else if (begin_results) begin
-            next_data <= header(report_tag_error, 1'b0, results_slot, user_count, report_drops);
             next_last <= !users_left;
             next_results <= 1'b1;
             if (users_left) begin
@@ -235,18 +307,14 @@ module slice_report (
             case (beat)
               BEAT_A: begin
                 beat <= BEAT_B;
-                next_data <= {user, 2'd0, 4'd0, 1'b0, rotation[50:48], bin_count, 2'd0, coefficient};
               end
               BEAT_B: begin
                 beat <= BEAT_ERR;
-                next_data <= {rotation[31:16], rotation[47:32], rotation[15:0], 16'd0};
               end
               BEAT_ERR: begin
                 beat <= BEAT_REF;
-                next_data <= {16'd0, error_power};
               end
               default: begin
-                next_data <= {16'd0, reference_power};
                 next_last <= !users_left;
                 if (users_left) begin
                   state <= REPORT_FETCH;
