@@ -192,7 +192,7 @@ module slice_report (
   assign load = begin_results || begin_missed || ((state == REPORT_SEND) && !next_valid);
 
   // NEXT BEAT
-  // The beat register loads only with load, which holds in reset as the rest of the builder does.
+  // The beat register has no reset and keeps its value through reset, so its gate stays shut then.
   logic        next_data_clk;
   logic [63:0] next_beat;
 
