@@ -47,6 +47,355 @@ Clocks
 0.63 V 100 C and FF with 27 ps of setup and 8 ps of hold uncertainty and 5%
 OCV.
 
+Clock gates
+-----------
+
+Every clock gate is an instance of ``clock_gate``, the wrapper around the
+kit's latch-based gate (``ICGx1_ASAP7_75t_R`` before sizing). Its enable is
+latched while ``clk`` is low, so a register behind it loads at an edge only
+if the enable was high in the cycle before. Its test enable is ``scan_en``,
+so every register shifts in mode ``shift``. Each gate takes ``clk`` directly,
+and no gate feeds another. A gated register has no hold multiplexer. Gates
+whose registers have a reset also open while the unit's reset is asserted.
+
+SRAMs
+~~~~~
+
+Each of the slice's 13 SRAMs has a gate in its wrapper (``u_clock_gate``,
+beside the macro's clock pin), opened by the macro's select (``ce``). The
+macro's read power is charged on every clock edge, so an unselected SRAM
+sees no edge. Its output then holds the last word read, where the ungated
+macro would drive an undefined word. The units read an SRAM's output only
+after a selected edge.
+
+Correction lanes
+~~~~~~~~~~~~~~~~
+
+Per lane, under ``g_lane[i].u_lane``. "Running" means ``lane_done`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clocks
+     - Opens
+   * - ``u_lane_clock_gate``
+     - the rest of the lane and its four complex multipliers (1,930 flops)
+     - reset, ``pass_start``, or running (from the cycle after the pass start until four cycles after ``finish``)
+   * - ``u_fetch_clock_gate``
+     - ``fetch_block``, ``fetch_group``, ``fetch_entry``, ``fetch_symbol``, ``fetch_base`` (25)
+     - reset, ``pass_start``, or a fetch step (fetch active, phase 10)
+   * - ``u_map_request_clock_gate``
+     - ``map_rd_addr``, ``map_request_mirror``, ``map_request_entry`` (11)
+     - reset, or fetch active at phase 11 or 2
+   * - ``u_corr_request_clock_gate``
+     - ``corr_rd_addr``, ``corr_request_item`` (10)
+     - reset, map data valid, or fetch active at phase 11 or 8
+   * - ``u_own_entry_next_clock_gate``
+     - ``own_entry_next`` (9)
+     - reset, or an own map entry arrives
+   * - ``u_mirror_entry_next_clock_gate``
+     - ``mirror_entry_next`` (9)
+     - reset, or a mirror map entry arrives
+   * - ``u_mirror_weight_next_clock_gate``
+     - ``mirror_weight_next`` (32)
+     - a mirror equalizer word arrives
+   * - ``u_rotation_next_clock_gate``
+     - ``rotation_next``, ``rotation_symbol`` (52)
+     - a rotation word arrives
+   * - ``u_image_next_clock_gate``
+     - ``image_next``, ``image_symbol`` (68)
+     - an image word arrives
+   * - ``u_own_weight_clock_gate``
+     - ``own_weight`` (32)
+     - an own equalizer word arrives
+   * - ``u_own_entry_clock_gate``
+     - ``own_entry`` (9)
+     - reset, or running at phase 11
+   * - ``u_mirror_entry_clock_gate``
+     - ``mirror_entry`` (9)
+     - reset, or running at phase 0
+   * - ``u_rotation_clock_gate``
+     - ``beta``, ``tau`` (32)
+     - running at phase 10
+   * - ``u_mirror_weight_clock_gate``
+     - ``mirror_weight`` (32)
+     - running at phase 0
+   * - ``u_alpha_clock_gate``
+     - ``alpha`` (16)
+     - running at phase 1
+   * - ``u_coefficient_clock_gate``
+     - ``coefficient`` (32)
+     - running at phase 4
+   * - ``u_read_clock_gate``
+     - ``read_word``, ``read_symbol`` (12)
+     - reset, ``pass_start``, or a read step (read active, ``phase[1:0]`` = 0)
+   * - ``u_bin_request_clock_gate``
+     - ``bin_rd_symbol``, ``bin_rd_word`` (12)
+     - reset, or a read step
+   * - ``u_mirror_keep_clock_gate``
+     - ``mirror_keep`` (32)
+     - bin-store read data arrives
+   * - ``u_accum.u_accum_clock_gate``
+     - the accumulator's control: keys, hold and flush valid, set and user (30)
+     - reset, own or wide valid, a set held, the hold word waiting, or a flush leaving
+   * - ``u_accum.u_own_sums_clock_gate``
+     - ``own_acc_sum``, ``own_acc_carry`` (408)
+     - own valid
+   * - ``u_accum.u_wide_sums_clock_gate``
+     - ``wide_acc_sum``, ``wide_acc_carry`` (316)
+     - wide valid
+   * - ``u_accum.u_hold_clock_gate``
+     - ``hold_data`` (158)
+     - wide flush
+   * - ``u_accum.u_flush_clock_gate``
+     - ``flush_data`` (204)
+     - own flush, or the hold word waiting
+
+Sums store
+~~~~~~~~~~
+
+Under ``u_sums_store``. The two queues are ``u_own_queue`` (204-bit entries)
+and ``u_image_queue`` (158-bit entries).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clocks
+     - Opens
+   * - ``u_unit_gate``
+     - read pending and set, each queue's state, active, landing and entry control (118)
+     - reset, a flush arriving or waiting, a valid entry, the merge engine not idle, ``pass_start``, a read request or a pending read
+   * - ``u_read_gate``
+     - ``read_data`` (204)
+     - a read is pending
+   * - ``u_*_queue.u_touched_gate``
+     - ``touched`` (64 a queue)
+     - reset, ``pass_start``, or the engine's write cycle
+   * - ``u_*_queue.g_entry[0..3].u_data_gate``
+     - one entry's ``data``
+     - the engine's add cycle on that entry, a merge into it, or its allocation
+   * - ``u_*_queue.g_landing[0..1].u_data_gate``
+     - one landing register's ``data``
+     - that lane flushes into this set
+
+Solver
+~~~~~~
+
+Under ``u_solver``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clocks
+     - Opens
+   * - ``u_unit_gate``
+     - control, token chains, multiplier, scale and normalizer pipelines, memory requests, the divider's ``steps_left`` and ``done`` (620)
+     - reset, ``start``, the solver not idle, or the cycle of ``done``
+   * - ``u_remaining_gate``
+     - ``remaining`` (64)
+     - reset, a user issue, or a reload (start, or the reciprocal step finishing)
+   * - ``u_own_gate``
+     - ``own_n``, ``own_k``, ``own_s``, ``own_e``, ``wide_a``, ``wide_b`` (153)
+     - the own sums word arrives
+   * - ``u_mul_acc_gate``
+     - ``mul_acc`` (54)
+     - ``mul_valid``
+   * - ``g_target[0..4].u_target_gate``
+     - ``delta_f``, ``delta_t``, ``delta_p``, ``step_real``, ``step_imag`` (16 each)
+     - the scale product for that destination is ready
+   * - ``u_freq_time_gate``
+     - ``recip_f``, ``exp_t`` (21)
+     - the reciprocal word arrives, or the timing divide ends
+   * - ``u_count_freq_gate``
+     - ``recip_n``, ``exp_f`` (21)
+     - the reciprocal word arrives, or the frequency divide ends
+   * - ``u_recip_t_gate``
+     - ``recip_t`` (15)
+     - the reciprocal word arrives
+   * - ``u_rotation_gate``
+     - ``phi``, ``tau``, ``freq`` (48)
+     - the rotation word arrives
+   * - ``u_coef_gate``
+     - ``coef_real``, ``coef_imag`` (32)
+     - the image word arrives
+   * - ``u_new_rotation_gate``
+     - ``new_phi``, ``new_freq`` (32)
+     - the stage before the rotation write
+   * - ``u_new_coef_gate``
+     - ``new_coef_real`` (16)
+     - the real step is ready
+   * - ``u_write_gate``
+     - ``corr_wdata`` (64)
+     - the stage before a rotation, image or reciprocal write
+   * - ``u_divider.u_operand_gate``
+     - ``divisor``, ``divisor_triple``, ``overflow`` (33)
+     - a divide starts
+   * - ``u_divider.u_step_gate``
+     - ``partial_remainder``, ``low_bits`` (31)
+     - a divide starts or steps
+   * - ``u_divider.u_quotient_gate``
+     - ``quotient_bits`` (16)
+     - a divide steps and is not starting
+
+Capture, bin store and slice control
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clocks
+     - Opens
+   * - ``u_capture.u_control_gate``
+     - pointers, fill, capture state, expected symbol and beat, event pulses, ``wr_en`` (27)
+     - reset, a beat lands or leaves the buffer, an event pulse must clear, or the store is closed
+   * - ``u_capture.g_entry[0..3].u_entry_gate``
+     - one buffer entry (77 each)
+     - a beat lands and the write pointer selects the entry
+   * - ``u_capture.u_low_gate``
+     - ``low_bins`` (64)
+     - a captured slot starts, or an even beat is taken
+   * - ``u_capture.u_high_gate``
+     - ``high_bins``, ``wr_symbol``, ``wr_word`` (76)
+     - an odd beat is taken
+   * - ``u_bin_store.u_write_select_gate``
+     - ``write_ce`` (9)
+     - reset, a write request, or the write cycle after it
+   * - ``u_bin_store.u_write_gate``
+     - ``write_address``, ``write_data`` (200)
+     - a write request
+   * - ``u_bin_store.u_route_gate``
+     - the read routing selects (8)
+     - a lane's read request
+   * - ``u_bin_store.u_read_data_gate``
+     - ``rd_data_word``, ``rd_data_mirror`` (256)
+     - read data is due
+   * - ``u_alloc.u_lane_data_gate``
+     - ``rd_data`` (32)
+     - a lane read's data is due
+   * - ``u_alloc.u_cfg_data_gate``
+     - ``cfg_rdata`` (32)
+     - a window read's data is due
+   * - ``u_corr_store.u_read_data_gate``
+     - ``read_data`` (64)
+     - a read's data is due
+   * - ``u_ctrl.u_slot_count_gate``
+     - ``slot_count`` (16)
+     - reset, or a slot start
+   * - ``u_ctrl.u_capture_slot_gate``
+     - ``capture_slot`` (16)
+     - reset, or a captured slot start
+   * - ``u_ctrl.u_held_slot_gate``
+     - ``held_slot`` (16)
+     - reset, or a capture completing into the held state
+   * - ``u_ctrl.u_analyzed_slot_gate``
+     - ``analyzed_slot`` (16)
+     - reset, or a job start
+   * - ``u_ctrl.u_job_slot_gate``
+     - ``job_slot`` (16)
+     - reset, or an arm request
+   * - ``u_ctrl.u_missed_slot_gate``
+     - ``missed_slot`` (16)
+     - reset, or a missed job
+   * - ``u_ctrl.u_drops_gate``, ``u_releases_gate``, ``u_tag_errors_gate``, ``u_missed_gate``
+     - ``drops``, ``releases``, ``tag_errors``, ``missed`` (16 each)
+     - reset, or each counter's own event
+   * - ``u_ctrl.u_since_report_gate``
+     - ``drops_since_report``, ``tag_error_since_report`` (17)
+     - reset, a report beginning, a drop or a tag error
+   * - ``u_ctrl.u_sequence_gate``
+     - run state, pass number, guard, ``pass_start``, ``evm_pass``, ``solver_start``, ``recip_step`` (11)
+     - reset, a job start, or analysis running
+   * - ``u_ctrl.u_window_gate``
+     - window stage, refusal, configuration enables, ``cfg_done``, ``cfg_error`` (8)
+     - reset, or a window request until the cycle after its answer
+   * - ``u_ctrl.u_window_data_gate``
+     - ``cfg_rdata`` (64)
+     - reset, or the window answering a request
+   * - ``u_report.u_builder_gate``
+     - the report builder's state, beat staging and port registers (201)
+     - reset, the builder not idle, a report requested, a beat staged or on the port, or ``end_results`` to clear
+   * - ``u_report.u_words_gate``
+     - ``rotation``, ``bin_count``, ``error_power``, ``reference_power`` (161)
+     - fetch step 2
+   * - ``u_report.u_coefficient_gate``
+     - ``coefficient`` (32)
+     - fetch step 3
+   * - ``u_report.u_next_data_gate``
+     - ``next_data`` (64)
+     - the next beat loading, outside reset
+
+The slice keeps 187 flops on ``clk``: the input registers of ``bin_*``,
+``cfg_*`` and ``ctl_arm`` (168), whose ports arrive too late in the cycle for
+a gate enable, ``bin_ready``, the registered reset, and 16 single-bit state
+flags.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clocks
+     - Opens
+   * - ``u_collector.u_evm.u_unit_gate``
+     - state, done, zero reference, step (8)
+     - reset, ``start``, busy, or done high
+   * - ``u_collector.u_evm.u_divisor_gate``
+     - ``divisor`` (48)
+     - ``start`` while idle
+   * - ``u_collector.u_evm.u_triple_gate``
+     - ``divisor_triple`` (50)
+     - state PREPARE
+   * - ``u_collector.u_evm.u_remainder_gate``
+     - ``remainder`` (48)
+     - ``start`` while idle, or state DIVIDE
+   * - ``u_collector.u_evm.u_iteration_gate``
+     - ``quotient``, ``root_remainder`` (50)
+     - state DIVIDE or ROOT
+   * - ``u_collector.u_evm.u_result_gate``
+     - ``evm`` (16)
+     - busy
+   * - ``u_sequencer.u_sequence_gate``
+     - state, done, per-slice ``cfg_valid``, ``ctl_arm`` and target (21)
+     - reset, a request, not idle, or done high
+   * - ``u_sequencer.u_answer_gate``
+     - ``rdata``, ``error`` (65)
+     - reset, a write request in IDLE, or state WINDOW or REPLY
+   * - ``u_sequencer.u_status_gate``
+     - ``status`` (117)
+     - state GATHER
+   * - ``u_collector.u_input_gate``
+     - ``beat_data`` (64)
+     - any ``rpt_ready`` bit high
+   * - ``u_collector.u_beat_a_gate``
+     - ``beat_a`` (64)
+     - the first beat of a user
+   * - ``u_collector.u_beat_b_gate``
+     - ``beat_b`` (48)
+     - the second beat of a user
+   * - ``u_collector.u_error_gate``
+     - ``error_power`` (48)
+     - the third beat of a user
+   * - ``u_collector.u_sequence_gate``
+     - ``later``, ``count`` (8)
+     - reset, or the collector not idle
+   * - ``u_collector.u_skid_gate``
+     - the output skid entry (66)
+     - reset, or a push
+   * - ``u_skid0`` to ``u_skid5``, ``u_skid_gate``
+     - ``skid_data``, ``skid_tag`` (80 each)
+     - a word is taken (``in_valid`` and ``in_ready``)
+
+The top keeps 583 flops on ``clk``: the collector's sequence registers and
+the slices' and host's port registers, whose load conditions come from
+``rpt_valid``, ``bin_ready`` or ``res_tready`` too late in the cycle for a gate
+enable, and the skid buffers' valid flags.
+
 Slot timing
 -----------
 
