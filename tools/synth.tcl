@@ -25,7 +25,9 @@ foreach library [dict get $options macro_libs] {
 
 # Flops must have a scan twin, so DFFHQx4 and DFFLQx4 stay out. DFFASRHQNx1 has none either, but the
 # reset synchronizers need its clear and stay off the chains. Scan flops come with the chains.
-set_dont_use {DFFHQx4_* DFFLQx4_* SDF* ICG* DHL* DLL*}
+# The clock gates of the RTL are left free to be sized among the approved RVT and LVT gates, which
+# are the only ones the kit list holds. No gate is inferred.
+set_dont_use {DFFHQx4_* DFFLQx4_* SDF* DHL* DLL*}
 
 read_lef [dict get $options tech_lef]
 foreach lef [lines [dict get $options kit]/lef.list] {
@@ -55,6 +57,13 @@ read_sdc -read_dir /opt/signoff [dict get $options sdc]
 # Port budgets count from the mean clock arrival at the registers, so the clocks are given no latency.
 # Left alone, synthesis would count the ports from the clock pin and charge them the whole tree.
 set_clock_latency 0 [all_clocks]
+
+# CLOCK GATES
+# A gate whose enable is constant would be swept as a wire, and the layout balances its tree by the gates.
+set clock_gates [get_cells -quiet -hierarchical -filter {ref_name =~ ICG*}]
+if {[llength $clock_gates]} {
+    set_dont_touch $clock_gates
+}
 
 # SYNTHESIS
 # The inner stages guide the equivalence checker and leave the netlist as it is.
