@@ -43,13 +43,20 @@ check-kit: build/ula_slice/synth.v build/katla_ula/synth.v
 	$(PYTHON) scripts/own_check.py cells_slice_synth -- $(PYTHON) kit/check_cells.py --approved build/kit/approved_cells.txt build/ula_slice/synth.v
 	$(PYTHON) scripts/own_check.py cells_top_synth -- $(PYTHON) kit/check_cells.py --approved build/kit/approved_cells.txt build/katla_ula/synth.v
 
-# The check must fail on a netlist with a four-input NAND and an SLVT flop.
+# The check must fail on a netlist with a four-input NAND and an SLVT flop,
+# and on one with an SLVT clock gate, whose RVT and LVT gates must pass.
 check-kit-selftest: build/kit/approved_cells.txt
 	@if $(PYTHON) kit/check_cells.py --approved $< tests/cases/kit/off_list.v > build/kit/selftest.log; then \
 		cat build/kit/selftest.log; echo "check-kit-selftest: the off-list netlist passed"; exit 1; fi
 	@grep -q NAND4xp75_ASAP7_75t_R build/kit/selftest.log
 	@grep -q DFFHQNx1_ASAP7_75t_SL build/kit/selftest.log
 	@echo "check-kit-selftest: the off-list netlist failed, as it must"
+	@if $(PYTHON) kit/check_cells.py --approved $< tests/cases/kit/clock_gates.v > build/kit/selftest_gates.log; then \
+		cat build/kit/selftest_gates.log; echo "check-kit-selftest: the SLVT clock gate passed"; exit 1; fi
+	@grep -q "ICGx1_ASAP7_75t_SL " build/kit/selftest_gates.log
+	@if ! grep -q "off the list     1$$" build/kit/selftest_gates.log; then \
+		cat build/kit/selftest_gates.log; echo "check-kit-selftest: an RVT or LVT clock gate was refused"; exit 1; fi
+	@echo "check-kit-selftest: the SLVT clock gate failed and the RVT and LVT gates passed, as they must"
 
 # SYNTHESIS
 SRAMS := fakeram_256x128 fakeram7_256x32 fakeram_256x64 fakeram7_64x256

@@ -92,6 +92,10 @@ def main():
         for cell, count in sorted(off_list.items()):
             print("    %-32s %d" % (cell, count))
         print("  SLVT share       %.1f%% (%d cells, limit %.0f%%)" % (share, slvt, arguments.slvt_limit))
+        gates = {cell: count for cell, count in standard.items() if cell.startswith("ICG")}
+        print("  clock gates      %d" % sum(gates.values()))
+        for cell, count in sorted(gates.items()):
+            print("    %-32s %d" % (cell, count))
         for cell, count in sorted(macros.items()):
             print("  macro            %-24s %d" % (cell, count))
 
