@@ -3,7 +3,9 @@
 # east and east to west, and the ordered list is cut into equal chains. A
 # chain starts on its scan_in port and ends on a buffer that drives its
 # scan_out port. The chain list names the port index of each chain and the
-# clock port whose flops it takes, so no chain crosses domains.
+# clock port whose flops it takes, so no chain crosses domains. The walk
+# from the clock port passes through clock gates to the flops behind them,
+# and the gates themselves join no chain.
 proc clock_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -12,7 +14,7 @@ proc clock_sinks {net} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|CKINV|CKBUF|HB)} $master]} {
+    if {[regexp {^(BUF|INV|CKINV|CKBUF|HB|ICG)} $master]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           set sinks [concat $sinks [clock_sinks [$out getNet]]]

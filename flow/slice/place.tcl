@@ -10,6 +10,10 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 source flow/scan_stitch.tcl
 stitch_chains {clk {0 1 2 3}}
 
+# CLOCK GATES
+source flow/clock_gates.tcl
+place_clock_gates
+
 # REPAIR
 estimate_parasitics -placement
 buffer_ports
