@@ -1,9 +1,21 @@
 # SRAM CLOCKS
 # The tree builder would put the SRAMs on a tree of their own, clocked well
-# ahead of the flops and costing hold buffers. Their clock pins are taken off
-# the clock before the tree is built and hung on the nearest leaf net of the
-# register tree after it, each through a buffer of its own: an SRAM clock pin
-# loads a leaf enough to slow the clock edge at its 24 flops past 60 ps.
+# ahead of the flops and costing hold buffers. An SRAM behind its own clock
+# gate is left as it is: the gate's CLK pin is a sink of the register tree,
+# and the gate drives the macro pin alone. The clock pin of an ungated SRAM
+# is taken off the clock before the tree is built and hung on the nearest
+# leaf net of the register tree after it, through a buffer of its own: an
+# SRAM clock pin loads a leaf enough to slow the clock edge at its 24 flops
+# past 60 ps.
+proc gated_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match "ICG*" [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc detach_macro_clocks {} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -11,7 +23,7 @@ proc detach_macro_clocks {} {
       continue
     }
     set pin [$inst findITerm clk]
-    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [gated_net [$pin getNet]]} {
       continue
     }
     lappend detached [list $inst [$pin getNet]]
@@ -66,4 +78,5 @@ proc attach_macro_clocks {detached} {
     $buffer setPlacementStatus PLACED
     puts "macro clock: [$inst getName] through $name on [$best getName], [ord::dbu_to_microns $best_distance] um away"
   }
+  puts "macro clock: $::macro_clock_count ungated macros hung on the register tree"
 }

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/clock_reports.tcl
 read_db $::env(OUT_DIR)/5_route.odb
 set ::clock_tree_built 1
 # Scan enable free, so that hold repair covers the shift paths too.
@@ -80,6 +81,9 @@ extract_for_timing $::env(OUT_DIR)/6_eco.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_clock_skew
+report_port_register_skew
+report_clock_gate_checks
 
 write_db $::env(OUT_DIR)/6_eco.odb
 write_def $::env(OUT_DIR)/6_eco.def

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/clock_pins.tcl
+source flow/clock_reports.tcl
 read_db $::env(OUT_DIR)/3_place.odb
 # Scan enable free, so that hold repair covers the shift paths too.
 set ::SIGNOFF_MODE layout
@@ -34,6 +35,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_clock_skew
+report_port_register_skew
+report_clock_gate_checks
 report_design_area
 
 write_db $::env(OUT_DIR)/4_cts.odb

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/clock_reports.tcl
 read_db $::env(OUT_DIR)/4_cts.odb
 set ::clock_tree_built 1
 # Scan enable free, so that hold repair covers the shift paths too.
@@ -24,6 +25,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_clock_skew
+report_port_register_skew
+report_clock_gate_checks
 report_design_area
 
 write_db $::env(OUT_DIR)/5_1_grt.odb
