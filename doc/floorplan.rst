@@ -275,28 +275,36 @@ path between the levels runs from a register in one level to a register in
 the other, through the band. The period is split between the band wire and
 the slice as doc/constraints.rst derives.
 
-At the top, ``clk`` runs from its pin to a root buffer at the band's centre,
-which takes every load, and the tree below it balances each slice's clock
-pin and every group of top registers. The slices' Liberty views carry their
-insertion delay (275 to 292 ps), so the tree places the top's registers
-about that much after the slices' pins, and the port registers of the west
-bin streams and of the east ports sit at one latency. ``pclk`` has a tree
-of its own at the east end.
+At the top, ``clk`` runs from its pin to a root buffer at the band's centre.
+The tree is built for the top's own registers alone, with the slice clock
+pins taken off the clock. In 1.0 the tree builder balanced the slice pins
+itself from the insertion delay of the slices' Liberty views, which falls
+short of the routed slice's latency, and the slices' registers ran 26 to
+37 ps after the top's at SS. We now aim both levels at one arrival:
 
-The tree builder balances the latest slice clock pins with the top's
-registers but left the others early: in the flat timing of the layout
-before this step, at SS, the registers of slices 1, 2 and 5 ran 28 ps and
-those of slice 4 58 ps ahead of the top's own, while slices 0 and 3 matched
-them within 1 ps. After the tree is built, the top therefore measures each
-slice clock pin at the slow corner and puts delay buffers (BUFx4) in front
-of every pin that is more than half a buffer's delay earlier than the latest
-one. In the closing layout (run T8) six buffers went in, and the slices'
-register means lie within 11 ps of each other at SS, but 26 to 37 ps after
-the top's registers, because the latest slice pin was itself late. The
-single latency of the plan therefore holds to about 37 ps; flat timing
-passes every path between the levels with that offset.
+- The slice flow writes the mean clock latency of the slice's registers at
+  SS, measured from its clock pin on the routed database, to
+  ``build/ula_slice/clock_latency_slow.txt`` (238.7 ps in the current run).
+- Each slice pin gets a branch of its own from the root, a BUFx12f beside
+  the root with repeaters along the band, and BUFx2 delay cells bring every
+  pin to the latest one.
+- BUFx12f delay cells between the root and the top's tree then delay the
+  top's registers until their mean arrival at SS equals the slice pin's
+  arrival plus the slice latency, and any pin that is still early gets more
+  delay cells. Each step is about 16 ps, so the levels agree to within
+  about 8 ps.
 
-In the slice, the SRAM clock pins leave the clock while the tree is built
-and then hang on the nearest leaf of the register tree through a buffer
-each, so the macros are clocked with the flops rather than on a tree of
-their own ahead of them.
+Clock gates are placed by their sinks once the cells have a global place.
+A gate in front of an SRAM stands just outside the macro's clock pin, and
+any other gate at the centre of the registers behind it. The gate's CLK pin
+is a sink of the register tree, and the tree builder balances the branch
+behind each gate against the free ones. The slice's SRAMs are all gated, so
+none of them needs the older fix of hanging the clock pin on a register
+leaf, which ``flow/clock_pins.tcl`` still applies to any ungated macro. At
+the top the tree is built on listed nets only, so every net behind a gate
+is added to the list.
+
+The enable of each gate is timed as a setup and hold check against the
+gate's clock, and every stage reports the worst of each. A gate whose ENA or
+SE is tied passes no rising edge in the timer, so its registers would go
+unclocked in the flow while sign-off times them. The stage then stops.

@@ -49,19 +49,20 @@ build/ula_slice/3_place.odb: build/ula_slice/place.sha
 		$(call layout_step,flow/slice/place.tcl,build/ula_slice/3_place.log)
 
 build/ula_slice/place.sha: build/ula_slice/2_floorplan.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(SLICE_SETTINGS) build/ula_slice/2_floorplan.odb flow/slice/place.tcl
+	@$(PYTHON) scripts/stamp.py $@ $(SLICE_SETTINGS) build/ula_slice/2_floorplan.odb flow/slice/place.tcl \
+		flow/scan_stitch.tcl flow/clock_gates.tcl
 
 build/ula_slice/4_cts.odb: build/ula_slice/cts.sha
 	$(SLICE_LAYOUT_ENV) $(SLICE_FAST) $(call layout_step,flow/slice/cts.tcl,build/ula_slice/4_cts.log)
 
 build/ula_slice/cts.sha: build/ula_slice/3_place.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ build/ula_slice/3_place.odb flow/slice/cts.tcl flow/clock_pins.tcl
+	@$(PYTHON) scripts/stamp.py $@ build/ula_slice/3_place.odb flow/slice/cts.tcl flow/clock_pins.tcl flow/clock_reports.tcl
 
 build/ula_slice/5_1_grt.odb: build/ula_slice/grt.sha
 	$(SLICE_LAYOUT_ENV) $(SLICE_FAST) $(call layout_step,flow/slice/groute.tcl,build/ula_slice/5_1_grt.log)
 
 build/ula_slice/grt.sha: build/ula_slice/4_cts.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ build/ula_slice/4_cts.odb flow/slice/groute.tcl
+	@$(PYTHON) scripts/stamp.py $@ build/ula_slice/4_cts.odb flow/slice/groute.tcl flow/clock_reports.tcl
 
 build/ula_slice/5_route.odb: build/ula_slice/route.sha
 	$(SLICE_LAYOUT_ENV) $(SLICE_FAST) $(call layout_step,flow/slice/droute.tcl,build/ula_slice/5_2_route.log)
@@ -87,7 +88,7 @@ build/ula_slice/6_eco.odb: build/ula_slice/eco.sha
 	$(SLICE_LAYOUT_ENV) $(SLICE_FAST) $(ECO_HOOK) TOP_LAYER=M6 $(call layout_step,flow/eco.tcl,build/ula_slice/6_eco.log)
 
 build/ula_slice/eco.sha: build/ula_slice/5_route.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ build/ula_slice/5_route.odb flow/eco.tcl tools/hooks/eco.tcl
+	@$(PYTHON) scripts/stamp.py $@ build/ula_slice/5_route.odb flow/eco.tcl flow/clock_reports.tcl tools/hooks/eco.tcl
 
 # FINAL FILES
 # The final layout is streamed to GDS with the standard cells' own layouts.
@@ -112,13 +113,15 @@ build/katla_ula/3_place.odb: build/katla_ula/place.sha
 		$(call layout_step,flow/top/place.tcl,build/katla_ula/3_place.log)
 
 build/katla_ula/place.sha: build/katla_ula/2_floorplan.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(TOP_SETTINGS) build/katla_ula/2_floorplan.odb flow/top/place.tcl
+	@$(PYTHON) scripts/stamp.py $@ $(TOP_SETTINGS) build/katla_ula/2_floorplan.odb flow/top/place.tcl \
+		flow/scan_stitch.tcl flow/clock_gates.tcl
 
 build/katla_ula/4_cts.odb: build/katla_ula/cts.sha
 	$(TOP_LAYOUT_ENV) $(TOP_FAST) $(call layout_step,flow/top/cts.tcl,build/katla_ula/4_cts.log)
 
 build/katla_ula/cts.sha: build/katla_ula/3_place.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ build/katla_ula/3_place.odb flow/top/cts.tcl
+	@$(PYTHON) scripts/stamp.py $@ build/katla_ula/3_place.odb flow/top/cts.tcl flow/clock_reports.tcl \
+		build/ula_slice/clock_latency_slow.txt
 
 build/katla_ula/5_1_grt.odb: build/katla_ula/grt.sha
 	$(TOP_LAYOUT_ENV) $(TOP_FAST) $(call layout_step,flow/top/groute.tcl,build/katla_ula/5_1_grt.log)
@@ -136,7 +139,7 @@ build/katla_ula/6_eco.odb: build/katla_ula/eco.sha
 	$(TOP_LAYOUT_ENV) $(TOP_FAST) $(ECO_HOOK) TOP_LAYER=M7 $(call layout_step,flow/eco.tcl,build/katla_ula/6_eco.log)
 
 build/katla_ula/eco.sha: build/katla_ula/5_route.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ build/katla_ula/5_route.odb flow/eco.tcl tools/hooks/eco.tcl
+	@$(PYTHON) scripts/stamp.py $@ build/katla_ula/5_route.odb flow/eco.tcl flow/clock_reports.tcl tools/hooks/eco.tcl
 
 build/katla_ula/final.gds: build/katla_ula/6_eco.odb build/ula_slice/final.gds
 	cp build/katla_ula/6_eco.def build/katla_ula/final.def

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/clock_reports.tcl
 
 # The top's long band wires took SLVT repeaters, which brought the routed
 # top to the 35% SLVT cap, so its repair from the clock tree on uses none.
@@ -34,9 +35,33 @@ $root setPlacementStatus PLACED
 detailed_placement
 global_connect
 
+# SLICE CLOCK PINS
+# The slice clock pins leave the clock while the tree is built, so that the
+# tree serves the top's registers alone. Each pin is then hung on the tree
+# where the slice's registers meet the top's (below).
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ula_slice"} {
+    lappend slices $inst
+    [$inst findITerm clk] disconnect
+  }
+}
+
 # CLOCK TREES
+# Trees are built on the listed nets only, so every net behind a clock gate
+# is listed too, or its registers would hang on the gate unbuffered.
+set clock_nets {clock_root_net pclk}
+foreach inst [$block getInsts] {
+  if {[string match "ICG*" [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend clock_nets [$gated getName]
+    }
+  }
+}
+puts "clock trees: [llength $clock_nets] nets, [expr {[llength $clock_nets] - 2}] behind clock gates"
 clock_tree_synthesis \
-  -clk_nets {clock_root_net pclk} \
+  -clk_nets $clock_nets \
   -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 40 \
@@ -51,11 +76,16 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 # SLICE CLOCK BALANCE
-# The tree builder takes each slice's insertion delay from its timing view
-# and balances the latest slice clock pins with the top's registers, but
-# reaches the others up to 60 ps earlier, so their registers run ahead of
-# the top's. Delay buffers in front of those pins bring each to the latest
-# one at the slow corner, to within half a buffer's delay.
+# The slices' registers must be clocked with the top's own. Left to the tree
+# builder, which takes each slice's insertion delay from its timing view,
+# they ran up to 37 ps after the top's. The slice clock pins are therefore
+# driven from the root, each by a buffer of its own beside the root, and
+# delay buffers bring each pin to the latest one. The top's registers are
+# then aimed at the slices' registers: their mean arrival at the slow corner
+# must equal the slice pin's arrival plus the slice's own mean register
+# latency, which the slice flow writes from its routed database. Buffers
+# between the root and the top's tree delay the top's registers, or further
+# delay buffers the slice pins, to within half a buffer's delay.
 proc slow_arrival {pin_name} {
   with_output_to_variable text [list report_arrival -scene slow -digits 6 [get_pins $pin_name]]
   set head "(clk ^) r "
@@ -65,34 +95,93 @@ proc slow_arrival {pin_name} {
   }
   return [expr {($early + $late) / 2}]
 }
-set slices {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "ula_slice"} {
-    lappend slices $inst
+
+proc top_register_mean {} {
+  set times {}
+  foreach pin [all_registers -clock_pins -edge_triggered -rise_clock clk] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "ula_slice"} {
+      lappend times [slow_arrival [get_full_name $pin]]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc slice_offset {} {
+  set latest [tcl::mathfunc::max {*}[lmap inst $::slices {slow_arrival "[$inst getName]/clk"}]]
+  return [expr {$latest + $::slice_latency - [top_register_mean]}]
+}
+
+proc delay_slice_pins {target} {
+  foreach inst $::slices {
+    set pin [$inst findITerm clk]
+    set pin_name "[$inst getName]/clk"
+    set box [$pin getBBox]
+    set outward [expr {[$box yCenter] > [[$inst getBBox] yCenter] ? 1.0 : -1.0}]
+    set location [list [ord::dbu_to_microns [$box xCenter]] [expr {[ord::dbu_to_microns [$box yCenter]] + $outward}]]
+    set step 16.0
+    for {set count 0} {$count < 16 && $target - [slow_arrival $pin_name] > $step / 2} {incr count} {
+      set last [slow_arrival $pin_name]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin_name] -location $location \
+        -buffer_name slice_clock_delay -net_name slice_clock_delay_net
+      incr ::delay_buffers
+      estimate_parasitics -placement
+      set step [expr {max(8.0, [slow_arrival $pin_name] - $last)}]
+    }
   }
 }
-set target [tcl::mathfunc::max {*}[lmap inst $slices {slow_arrival "[$inst getName]/clk"}]]
-set delay_cell BUFx4_ASAP7_75t_R
-set added 0
+
+set handle [open build/ula_slice/clock_latency_slow.txt]
+set slice_latency [string trim [read $handle]]
+close $handle
+set delay_buffers 0
+
+# SLICE BRANCHES
+set root_net [$block findNet clock_root_net]
+set tree_loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? [get_full_name [get_pins [$iterm getName]]] : [continue]}}]
 foreach inst $slices {
-  set pin_name "[$inst getName]/clk"
-  set box [[$inst findITerm clk] getBBox]
-  set outward [expr {[$box yCenter] > [[$inst getBBox] yCenter] ? 1.0 : -1.0}]
-  set location [list [ord::dbu_to_microns [$box xCenter]] [expr {[ord::dbu_to_microns [$box yCenter]] + $outward}]]
-  set before [slow_arrival $pin_name]
-  set step 40.0
-  for {set count 0} {$count < 8 && $target - [slow_arrival $pin_name] > $step / 2} {incr count} {
-    set last [slow_arrival $pin_name]
-    insert_buffer -buffer_cell $delay_cell -load_pins [list $pin_name] -location $location \
-      -buffer_name slice_clock_delay -net_name slice_clock_delay_net
-    incr added
-    estimate_parasitics -placement
-    set step [expr {[slow_arrival $pin_name] - $last}]
-  }
-  puts [format "slice clock: %s from %.1f to %.1f ps, target %.1f ps" $pin_name $before [slow_arrival $pin_name] $target]
+  set name "slice_clock_tap_[$inst getName]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm clk] connect $net
+  $buffer setLocation $centre_x $centre_y
+  $buffer setPlacementStatus PLACED
 }
-puts "slice clock: $added delay buffers"
 detailed_placement
+
+# Each branch runs some 300 um from the root to its slice, which takes
+# repeaters to keep the edge at the slice pin sharp.
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+set latest [tcl::mathfunc::max {*}[lmap inst $slices {slow_arrival "[$inst getName]/clk"}]]
+delay_slice_pins $latest
+puts [format "slice clock: offset of the slices' registers after the branches %+.1f ps" [slice_offset]]
+
+# TOP REGISTER DELAY
+set offset [slice_offset]
+set step 20.0
+for {set count 0} {$count < 24 && $offset > $step / 2} {incr count} {
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $tree_loads -location \
+    [list [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]] \
+    -buffer_name top_clock_delay -net_name top_clock_delay_net
+  incr delay_buffers
+  estimate_parasitics -placement
+  set last $offset
+  set offset [slice_offset]
+  set step [expr {max(8.0, $last - $offset)}]
+}
+delay_slice_pins [expr {[top_register_mean] - $slice_latency}]
+detailed_placement
+estimate_parasitics -placement
+puts "slice clock: $delay_buffers delay buffers"
+set top_mean [top_register_mean]
+foreach inst $slices {
+  puts [format "slice clock: %s registers %+.1f ps from the top's at the slow corner" [$inst getName] \
+    [expr {[slow_arrival "[$inst getName]/clk"] + $slice_latency - $top_mean}]]
+}
 
 # REPAIR
 repair_design
@@ -107,6 +196,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_clock_skew
+report_clock_gate_checks
 report_design_area
 
 write_db $::env(OUT_DIR)/4_cts.odb
