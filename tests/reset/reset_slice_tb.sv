@@ -1,4 +1,4 @@
-// Four-state reset test of the slice RTL: no control output is unknown once a reset has acted.
+// Four-state reset test of the slice RTL: no control output or clock gate pin is unknown once a reset has acted.
 module reset_slice_tb;
 
   localparam int RESET_CYCLES = 16;
@@ -10,6 +10,7 @@ module reset_slice_tb;
   bit checking = 1'b0;
   int unknown_cycles[string];
   realtime first_unknown[string];
+  int gate_pins;
 
   always #0.452 clk = ~clk;
 
@@ -94,6 +95,7 @@ module reset_slice_tb;
     $timeformat(-9, 3, " ns", 12);
     repeat (SETTLE_CYCLES) @(posedge clk);
     checking = 1'b1;
+    clock_gate_watch::checking = 1'b1;
     repeat (RESET_CYCLES - SETTLE_CYCLES) @(posedge clk);
     @(negedge clk) rst_n = 1'b1;
     repeat (RUN_CYCLES) @(posedge clk);
@@ -103,13 +105,22 @@ module reset_slice_tb;
     @(negedge clk) rst_n = 1'b1;
     repeat (RUN_CYCLES) @(posedge clk);
 
+    clock_gate_watch::checking = 1'b0;
     foreach (unknown_cycles[name]) begin
       $display("FAIL %s unknown in %0d cycles, first at %t", name, unknown_cycles[name], first_unknown[name]);
     end
+    gate_pins = clock_gate_watch::report();
     if (unknown_cycles.size() > 0) begin
       $fatal(1, "reset: %0d control outputs were unknown", unknown_cycles.size());
     end
-    $display("reset: control outputs known in every cycle after the first %0d", SETTLE_CYCLES);
+    if (clock_gate_watch::gates == 0) begin
+      $fatal(1, "reset: no clock gate cell was found");
+    end
+    if (gate_pins > 0) begin
+      $fatal(1, "reset: %0d pins of %0d clock gates were unknown", gate_pins, clock_gate_watch::gates);
+    end
+    $display("reset: control outputs and the pins of %0d clock gates known in every cycle after the first %0d",
+             clock_gate_watch::gates, SETTLE_CYCLES);
     $finish;
   end
 

@@ -1,4 +1,4 @@
-// Four-state reset test of the top RTL: no control output is unknown once the resets have acted.
+// Four-state reset test of the top RTL: no control output or clock gate pin is unknown once the resets have acted.
 module reset_top_tb;
 
   localparam int RESET_CYCLES = 4;   // pclk cycles, each about eleven of clk
@@ -12,6 +12,7 @@ module reset_top_tb;
   bit checking = 1'b0;
   int unknown_cycles[string];
   realtime first_unknown[string];
+  int gate_pins;
 
   always #0.452 clk = ~clk;
 
@@ -95,6 +96,7 @@ module reset_top_tb;
     presetn = 1'b0;
     repeat (SETTLE_CYCLES) @(posedge pclk);
     checking = 1'b1;
+    clock_gate_watch::checking = 1'b1;
     repeat (RESET_CYCLES - SETTLE_CYCLES) @(posedge pclk);
     @(negedge clk) rst_n = 1'b1;
     @(negedge pclk) presetn = 1'b1;
@@ -112,13 +114,22 @@ module reset_top_tb;
     @(negedge pclk) presetn = 1'b1;
     repeat (RUN_CYCLES) @(posedge pclk);
 
+    clock_gate_watch::checking = 1'b0;
     foreach (unknown_cycles[name]) begin
       $display("FAIL %s unknown in %0d cycles, first at %t", name, unknown_cycles[name], first_unknown[name]);
     end
+    gate_pins = clock_gate_watch::report();
     if (unknown_cycles.size() > 0) begin
       $fatal(1, "reset: %0d control outputs were unknown", unknown_cycles.size());
     end
-    $display("reset: control outputs known in every cycle after the first %0d of pclk", SETTLE_CYCLES);
+    if (clock_gate_watch::gates == 0) begin
+      $fatal(1, "reset: no clock gate cell was found");
+    end
+    if (gate_pins > 0) begin
+      $fatal(1, "reset: %0d pins of %0d clock gates were unknown", gate_pins, clock_gate_watch::gates);
+    end
+    $display("reset: control outputs and the pins of %0d clock gates known in every cycle after the first %0d of pclk",
+             clock_gate_watch::gates, SETTLE_CYCLES);
     $finish;
   end
 
