@@ -86,29 +86,43 @@ scan-shift-selftest: $(SIM_BUILD)/ula_slice/3_place.v $(SIM_BUILD)/ula_slice/cha
 
 # RESET
 # The RTL runs in four states from X. The top takes every RTL file, slices
-# included.
+# included. The clock gate cells run on the kit's own model, and a checker
+# bound into each of them finds an unknown enable or gated clock.
 RESET_BUILD := $(SIM_BUILD)/reset
 RESET_SIM := $(SIMULATOR) sim --seed 1 --timescale 1ns/1ps
 RESET_TOP_RTL = $(shell $(PYTHON) scripts/design_files.py katla_ula --design design.json)
+RESET_CELLS := $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/reset/clock_gate_known.sv
 
 reset-sim:
 	$(PYTHON) scripts/own_check.py reset_sim_slice -- $(SIM_TIMEOUT) $(RESET_SIM) --top reset_slice_tb \
-		$(SLICE_RTL) $(SRAM_MODELS) tests/reset/reset_slice_tb.sv
+		$(SLICE_RTL) $(SRAM_MODELS) $(RESET_CELLS) tests/reset/reset_slice_tb.sv
 	$(PYTHON) scripts/own_check.py reset_sim_top -- $(SIM_TIMEOUT) $(RESET_SIM) --top reset_top_tb \
-		$(RESET_TOP_RTL) $(SRAM_MODELS) tests/reset/reset_top_tb.sv
+		$(RESET_TOP_RTL) $(SRAM_MODELS) $(RESET_CELLS) tests/reset/reset_top_tb.sv
 
 # Each bench must fail on a copy of the RTL that has lost the reset of one
-# control register: the slice's job flag and the APB ready.
+# control register: the slice's job flag and the APB ready. The slice bench
+# must also fail on a copy whose correlation SRAM, the only one of its size,
+# has the enable of its clock gate left open, and name that gate alone.
+GATE_MUTANT := u_corr_store.u_corr.u_clock_gate.u_cell
+
 reset-sim-selftest:
 	@mkdir -p $(RESET_BUILD)
 	sed "0,/^      armed <= 1'b0;$$/{//d}" rtl/slice_ctrl.sv > $(RESET_BUILD)/slice_ctrl.sv
 	@if $(SIM_TIMEOUT) $(RESET_SIM) --top reset_slice_tb $(patsubst rtl/slice_ctrl.sv,$(RESET_BUILD)/slice_ctrl.sv,$(SLICE_RTL)) \
-		$(SRAM_MODELS) tests/reset/reset_slice_tb.sv > $(RESET_BUILD)/slice_mutant.log 2>&1; then \
+		$(SRAM_MODELS) $(RESET_CELLS) tests/reset/reset_slice_tb.sv > $(RESET_BUILD)/slice_mutant.log 2>&1; then \
 		cat $(RESET_BUILD)/slice_mutant.log; echo "reset-sim-selftest: the slice without the job flag's reset passed"; exit 1; fi
 	@grep "FAIL ctl_armed unknown" $(RESET_BUILD)/slice_mutant.log
 	sed "0,/^            pready <= 1'b0;$$/{//d}" rtl/apb_regs.sv > $(RESET_BUILD)/apb_regs.sv
 	@if $(SIM_TIMEOUT) $(RESET_SIM) --top reset_top_tb $(patsubst rtl/apb_regs.sv,$(RESET_BUILD)/apb_regs.sv,$(RESET_TOP_RTL)) \
-		$(SRAM_MODELS) tests/reset/reset_top_tb.sv > $(RESET_BUILD)/top_mutant.log 2>&1; then \
+		$(SRAM_MODELS) $(RESET_CELLS) tests/reset/reset_top_tb.sv > $(RESET_BUILD)/top_mutant.log 2>&1; then \
 		cat $(RESET_BUILD)/top_mutant.log; echo "reset-sim-selftest: the top without the APB ready's reset passed"; exit 1; fi
 	@grep "FAIL apb_pready unknown" $(RESET_BUILD)/top_mutant.log
-	@echo "reset-sim-selftest: both copies failed, as they must"
+	sed 's/\.enable *(ce)/.enable      ()/' rtl/sram_256x64.sv > $(RESET_BUILD)/sram_256x64.sv
+	@if cmp -s rtl/sram_256x64.sv $(RESET_BUILD)/sram_256x64.sv; then \
+		echo "reset-sim-selftest: no clock gate enable was opened"; exit 1; fi
+	@if $(SIM_TIMEOUT) $(RESET_SIM) --top reset_slice_tb $(patsubst rtl/sram_256x64.sv,$(RESET_BUILD)/sram_256x64.sv,$(SLICE_RTL)) \
+		$(SRAM_MODELS) $(RESET_CELLS) tests/reset/reset_slice_tb.sv > $(RESET_BUILD)/gate_mutant.log 2>&1; then \
+		cat $(RESET_BUILD)/gate_mutant.log; echo "reset-sim-selftest: the slice with an open gate enable passed"; exit 1; fi
+	@grep "FAIL clock gate .*\.$(GATE_MUTANT)\.ENA unknown" $(RESET_BUILD)/gate_mutant.log
+	@test $$(grep -c "FAIL clock gate .*\.ENA unknown" $(RESET_BUILD)/gate_mutant.log) -eq 1
+	@echo "reset-sim-selftest: all three copies failed, as they must"
