@@ -10,6 +10,7 @@ module scan_shift_top_tb;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
   logic start = 1'b0;
+  logic shifting = 1'b0;
   logic [CHAINS-1:0] scan_in;
   logic [CHAINS-1:0] scan_out;
   logic [CHAINS-1:0] done;
@@ -64,6 +65,11 @@ module scan_shift_top_tb;
     );
   end
 
+  // CLOCK GATES
+  // Every gate's enable is tied low in the netlist copy, so scan_en alone
+  // has to open it. One checker a gate, made from that netlist.
+  `include "clock_gates.svh"
+
   // RESET, THEN SHIFT
   initial begin
     repeat (4) @(negedge clk);
@@ -71,9 +77,14 @@ module scan_shift_top_tb;
     presetn = 1'b1;
     repeat (4) @(negedge clk);
     start = 1'b1;
+    shifting = 1'b1;
     wait (&done);
+    @(negedge clk) shifting = 1'b0;
+    #1;
     if (|failed) $fatal(1, "scan shift: chains %b failed", failed);
-    $display("scan shift: all %0d chains pass", CHAINS);
+    if (|gate_failed) $fatal(1, "scan shift: %0d of %0d clock gates failed", $countones(gate_failed), CLOCK_GATES);
+    $display("scan shift: all %0d chains pass, and all %0d clock gates pass every clock edge with ENA low",
+             CHAINS, CLOCK_GATES);
     $finish;
   end
 
