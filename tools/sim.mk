@@ -25,8 +25,10 @@ $(SIM_BUILD)/cells/%_SL.v: $(CELL_MODELS)/%.v
 # SCAN SHIFT
 # The placed netlists run in the simulator's Verilator mode, which builds the
 # slice in seconds. Each chain's flop count and inversion come from tracing
-# the netlist, and the bench must find them again in the shifted data.
-SHIFT_BENCH := tests/scan/scan_chain_check.sv
+# the netlist, and the bench must find them again in the shifted data. The
+# bench runs a copy of the netlist with the enable of every clock gate tied
+# low, and checks that each gate passes every clock edge with scan_en alone.
+SHIFT_BENCH := tests/scan/scan_chain_check.sv tests/scan/clock_gate_check.sv
 SHIFT_RUN := +verilator+rand+reset+2 +verilator+seed+7
 
 # $(1) folder, $(2) bench top, $(3) netlist, $(4) bench files
@@ -34,7 +36,7 @@ define compile_shift
 @mkdir -p $(1)
 @printf '%s\n' $(SHIFT_CELLS) $(3) $(4) > $(1)/files.f
 $(SIMULATOR) verilate --binary --timing -Wno-fatal --top-module $(2) -Mdir $(1)/obj -o scan_shift \
-	-f $(1)/files.f > $(1)/compile.log 2>&1 || (tail -n 30 $(1)/compile.log; exit 1)
+	+incdir+$(1) -f $(1)/files.f > $(1)/compile.log 2>&1 || (tail -n 30 $(1)/compile.log; exit 1)
 endef
 
 # The netlists are copied first, so that the trace and the bench read the
@@ -43,11 +45,22 @@ $(SIM_BUILD)/%/3_place.v: build/%/3_place.odb
 	@mkdir -p $(@D)
 	cp build/$*/3_place.v $@
 
+# $(1) placed netlist, $(2) folder of the copy and its gate checkers, $(3) more options
+define gate_copy
+@mkdir -p $(2)
+$(PYTHON) tests/scan/clock_gates.py $(1) --netlist-out $(2)/shift.v --include-out $(2)/clock_gates.svh $(3) \
+	2> $(2)/clock_gates.log || (cat $(2)/clock_gates.log; exit 1)
+@tail -n 1 $(2)/clock_gates.log
+endef
+
+$(SIM_BUILD)/%/shift.v $(SIM_BUILD)/%/clock_gates.svh: $(SIM_BUILD)/%/3_place.v tests/scan/clock_gates.py
+	$(call gate_copy,$<,$(@D),)
+
 $(SIM_BUILD)/ula_slice/chains.args: $(SIM_BUILD)/ula_slice/3_place.v tests/scan/scan_chains.py
 	$(PYTHON) tests/scan/scan_chains.py $< --chains 4 --out $@
 
-$(SIM_BUILD)/ula_slice/obj/scan_shift: $(SIM_BUILD)/ula_slice/3_place.v $(CELL_COPIES) $(SRAM_MODELS) $(SHIFT_BENCH) \
-		tests/scan/scan_shift_slice_tb.sv tools/sim.mk
+$(SIM_BUILD)/ula_slice/obj/scan_shift: $(SIM_BUILD)/ula_slice/shift.v $(SIM_BUILD)/ula_slice/clock_gates.svh \
+		$(CELL_COPIES) $(SRAM_MODELS) $(SHIFT_BENCH) tests/scan/scan_shift_slice_tb.sv tools/sim.mk
 	$(call compile_shift,$(SIM_BUILD)/ula_slice,scan_shift_slice_tb,$<,\
 		$(SRAM_MODELS) $(SHIFT_BENCH) tests/scan/scan_shift_slice_tb.sv)
 
@@ -56,8 +69,8 @@ $(SIM_BUILD)/ula_slice/obj/scan_shift: $(SIM_BUILD)/ula_slice/3_place.v $(CELL_C
 $(SIM_BUILD)/katla_ula/chains.args: $(SIM_BUILD)/katla_ula/3_place.v tests/scan/scan_chains.py
 	$(PYTHON) tests/scan/scan_chains.py $< --chains 28 --through ula_slice=1 --out $@
 
-$(SIM_BUILD)/katla_ula/obj/scan_shift: $(SIM_BUILD)/katla_ula/3_place.v $(CELL_COPIES) $(SHIFT_BENCH) \
-		tests/scan/ula_slice_stub.sv tests/scan/scan_shift_top_tb.sv tools/sim.mk
+$(SIM_BUILD)/katla_ula/obj/scan_shift: $(SIM_BUILD)/katla_ula/shift.v $(SIM_BUILD)/katla_ula/clock_gates.svh \
+		$(CELL_COPIES) $(SHIFT_BENCH) tests/scan/ula_slice_stub.sv tests/scan/scan_shift_top_tb.sv tools/sim.mk
 	$(call compile_shift,$(SIM_BUILD)/katla_ula,scan_shift_top_tb,$<,\
 		tests/scan/ula_slice_stub.sv $(SHIFT_BENCH) tests/scan/scan_shift_top_tb.sv)
 
@@ -69,20 +82,32 @@ scan-shift: $(SIM_BUILD)/ula_slice/chains.args $(SIM_BUILD)/ula_slice/obj/scan_s
 		$(SHIFT_RUN) $$(cat $(SIM_BUILD)/katla_ula/chains.args)
 
 # The bench must fail on a slice netlist whose first SI pin in the file is
-# tied to 0, and name exactly one chain.
+# tied to 0, and name exactly one chain. It must also fail on a copy whose
+# first clock gate in the file has SE tied to 0, as if scan_en did not reach
+# it, and name exactly that gate.
 BROKEN_CHAIN := $(SIM_BUILD)/broken_chain
+CUT_GATE := $(SIM_BUILD)/cut_scan_enable
 
 scan-shift-selftest: $(SIM_BUILD)/ula_slice/3_place.v $(SIM_BUILD)/ula_slice/chains.args $(CELL_COPIES)
 	@mkdir -p $(BROKEN_CHAIN)
 	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $< > $(BROKEN_CHAIN)/3_place.v
-	$(call compile_shift,$(BROKEN_CHAIN),scan_shift_slice_tb,$(BROKEN_CHAIN)/3_place.v,\
+	$(call gate_copy,$(BROKEN_CHAIN)/3_place.v,$(BROKEN_CHAIN),)
+	$(call compile_shift,$(BROKEN_CHAIN),scan_shift_slice_tb,$(BROKEN_CHAIN)/shift.v,\
 		$(SRAM_MODELS) $(SHIFT_BENCH) tests/scan/scan_shift_slice_tb.sv)
 	@if $(SIM_TIMEOUT) $(BROKEN_CHAIN)/obj/scan_shift $(SHIFT_RUN) $$(cat $(SIM_BUILD)/ula_slice/chains.args) \
 		> $(BROKEN_CHAIN)/run.log 2>&1; then \
 		cat $(BROKEN_CHAIN)/run.log; echo "scan-shift-selftest: the broken chain passed"; exit 1; fi
 	@grep "FAIL scan chain" $(BROKEN_CHAIN)/run.log
 	@test $$(grep -c "FAIL scan chain" $(BROKEN_CHAIN)/run.log) -eq 1
-	@echo "scan-shift-selftest: the broken chain failed, as it must"
+	$(call gate_copy,$<,$(CUT_GATE),--cut-scan-enable 0)
+	$(call compile_shift,$(CUT_GATE),scan_shift_slice_tb,$(CUT_GATE)/shift.v,\
+		$(SRAM_MODELS) $(SHIFT_BENCH) tests/scan/scan_shift_slice_tb.sv)
+	@if $(SIM_TIMEOUT) $(CUT_GATE)/obj/scan_shift $(SHIFT_RUN) $$(cat $(SIM_BUILD)/ula_slice/chains.args) \
+		> $(CUT_GATE)/run.log 2>&1; then \
+		cat $(CUT_GATE)/run.log; echo "scan-shift-selftest: the gate without scan_en passed"; exit 1; fi
+	@grep "FAIL clock gate $$(sed -n 's/^clock gates: SE of \(.*\) tied low$$/\1/p' $(CUT_GATE)/clock_gates.log):" $(CUT_GATE)/run.log
+	@test $$(grep -c "FAIL clock gate" $(CUT_GATE)/run.log) -eq 1
+	@echo "scan-shift-selftest: the broken chain and the gate without scan_en failed, as they must"
 
 # RESET
 # The RTL runs in four states from X. The top takes every RTL file, slices
