@@ -12,6 +12,9 @@ EQUIV_BOXES_katla_ula := ula_slice
 EQUIV_KEYS_ula_slice := "clock: [clk]"
 EQUIV_KEYS_katla_ula := "clock: [clk, pclk]" "control_rule: off"
 
+# The reference keeps the RTL's clock gate cells, so it reads the library that holds them.
+EQUIV_GATE_LIB = $(shell grep -m 1 _SEQ_RVT_ build/kit/lib_ss.list)
+
 # INPUTS AND JOB
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET_S := 600
@@ -21,7 +24,7 @@ EQUIV_BUDGET_S := 600
 # of the netlist, and scan_en is held low.
 define equiv_inputs
 rm -rf build/equiv/$(2) && mkdir -p build/equiv/$(2)/in
-$(call reference,$(1),$(EQUIV_MACROS_$(1)),$(EQUIV_BOXES_$(1)),scan_out,build/equiv/$(2)/in/ref.v)
+$(call reference,$(1),$(EQUIV_GATE_LIB) $(EQUIV_MACROS_$(1)),$(EQUIV_BOXES_$(1)),scan_out,build/equiv/$(2)/in/ref.v)
 cp -r build/$(1)/stages build/equiv/$(2)/in/stages
 sed -z -e 's/,\n *scan_out\([,)]\)/\1/' -e 's/\n output \(\[[0-9]*:0\] \)\?scan_out;/\n wire \1scan_out;/' \
 	build/$(1)/$(EQUIV_STAGE).v > build/equiv/$(2)/in/net.v
@@ -60,8 +63,9 @@ equiv: build/ula_slice/$(EQUIV_STAGE).odb build/katla_ula/$(EQUIV_STAGE).odb
 
 # The check must find the top netlist with its first AND2x2_ASAP7_75t_R turned into an OR gate, and
 # say so with exit 1. The top is used because such a change in the slice ran for nine minutes and
-# ended with no answer (exit 2).
-equiv-selftest: build/katla_ula/$(EQUIV_STAGE).odb
+# ended with no answer (exit 2). It must also find the slice netlist whose first clock gate has
+# ENA tied to 1, at the clock pin of the SRAM behind it.
+equiv-selftest: build/katla_ula/$(EQUIV_STAGE).odb build/ula_slice/$(EQUIV_STAGE).odb
 	$(call equiv_inputs,katla_ula,selftest)
 	mv build/equiv/selftest/in/net.v build/equiv/selftest/unchanged.v
 	sed '0,/^ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' build/equiv/selftest/unchanged.v > build/equiv/selftest/in/net.v
@@ -69,4 +73,12 @@ equiv-selftest: build/katla_ula/$(EQUIV_STAGE).odb
 		echo "equiv-selftest: no gate was changed"; exit 1; fi
 	@$(call equiv_run,selftest) > build/equiv/selftest/check.log 2>&1; status=$$?; tail -n 1 build/equiv/selftest/check.log; \
 		if [ $$status -ne 1 ]; then echo "equiv-selftest: the changed netlist ended with exit $$status"; exit 1; fi
-	@echo "equiv-selftest: the changed gate was found, as it must be"
+	$(call equiv_inputs,ula_slice,gate_selftest)
+	mv build/equiv/gate_selftest/in/net.v build/equiv/gate_selftest/unchanged.v
+	sed -z "s/\(ICG[^;]*\.ENA(\)[^)]*)/\11'b1)/" build/equiv/gate_selftest/unchanged.v > build/equiv/gate_selftest/in/net.v
+	@if cmp -s build/equiv/gate_selftest/unchanged.v build/equiv/gate_selftest/in/net.v; then \
+		echo "equiv-selftest: no clock gate enable was changed"; exit 1; fi
+	@$(call equiv_run,gate_selftest) > build/equiv/gate_selftest/check.log 2>&1; status=$$?; tail -n 1 build/equiv/gate_selftest/check.log; \
+		if [ $$status -ne 1 ]; then echo "equiv-selftest: the open clock gate ended with exit $$status"; exit 1; fi
+	@grep "Found difference for PO: .*u_macro\.clk" build/equiv/gate_selftest/check.log
+	@echo "equiv-selftest: the changed gate and the open clock gate were found, as they must be"
