@@ -25,8 +25,10 @@ $(SIM_BUILD)/cells/%_SL.v: $(CELL_MODELS)/%.v
 # SCAN SHIFT
 # The placed netlists run in the simulator's Verilator mode, which builds the
 # slice in seconds. Each chain's flop count and inversion come from tracing
-# the netlist, and the bench must find them again in the shifted data.
-SHIFT_BENCH := tests/scan/scan_chain_check.sv
+# the netlist, and the bench must find them again in the shifted data. The
+# bench runs a copy of the netlist with the enable of every clock gate tied
+# low, and checks that each gate passes every clock edge with scan_en alone.
+SHIFT_BENCH := tests/scan/scan_chain_check.sv tests/scan/clock_gate_check.sv
 SHIFT_RUN := +verilator+rand+reset+2 +verilator+seed+7
 
 # $(1) folder, $(2) bench top, $(3) netlist, $(4) bench files
@@ -34,7 +36,7 @@ define compile_shift
 @mkdir -p $(1)
 @printf '%s\n' $(SHIFT_CELLS) $(3) $(4) > $(1)/files.f
 $(SIMULATOR) verilate --binary --timing -Wno-fatal --top-module $(2) -Mdir $(1)/obj -o scan_shift \
-	-f $(1)/files.f > $(1)/compile.log 2>&1 || (tail -n 30 $(1)/compile.log; exit 1)
+	+incdir+$(1) -f $(1)/files.f > $(1)/compile.log 2>&1 || (tail -n 30 $(1)/compile.log; exit 1)
 endef
 
 # The netlists are copied first, so that the trace and the bench read the
@@ -43,11 +45,22 @@ $(SIM_BUILD)/%/3_place.v: build/%/3_place.odb
 	@mkdir -p $(@D)
 	cp build/$*/3_place.v $@
 
+# $(1) placed netlist, $(2) folder of the copy and its gate checkers, $(3) more options
+define gate_copy
+@mkdir -p $(2)
+$(PYTHON) tests/scan/clock_gates.py $(1) --netlist-out $(2)/shift.v --include-out $(2)/clock_gates.svh $(3) \
+	2> $(2)/clock_gates.log || (cat $(2)/clock_gates.log; exit 1)
+@tail -n 1 $(2)/clock_gates.log
+endef
+
+$(SIM_BUILD)/%/shift.v $(SIM_BUILD)/%/clock_gates.svh: $(SIM_BUILD)/%/3_place.v tests/scan/clock_gates.py
+	$(call gate_copy,$<,$(@D),)
+
 $(SIM_BUILD)/ula_slice/chains.args: $(SIM_BUILD)/ula_slice/3_place.v tests/scan/scan_chains.py
 	$(PYTHON) tests/scan/scan_chains.py $< --chains 4 --out $@
 
-$(SIM_BUILD)/ula_slice/obj/scan_shift: $(SIM_BUILD)/ula_slice/3_place.v $(CELL_COPIES) $(SRAM_MODELS) $(SHIFT_BENCH) \
-		tests/scan/scan_shift_slice_tb.sv tools/sim.mk
+$(SIM_BUILD)/ula_slice/obj/scan_shift: $(SIM_BUILD)/ula_slice/shift.v $(SIM_BUILD)/ula_slice/clock_gates.svh \
+		$(CELL_COPIES) $(SRAM_MODELS) $(SHIFT_BENCH) tests/scan/scan_shift_slice_tb.sv tools/sim.mk
 	$(call compile_shift,$(SIM_BUILD)/ula_slice,scan_shift_slice_tb,$<,\
 		$(SRAM_MODELS) $(SHIFT_BENCH) tests/scan/scan_shift_slice_tb.sv)
 
@@ -56,8 +69,8 @@ $(SIM_BUILD)/ula_slice/obj/scan_shift: $(SIM_BUILD)/ula_slice/3_place.v $(CELL_C
 $(SIM_BUILD)/katla_ula/chains.args: $(SIM_BUILD)/katla_ula/3_place.v tests/scan/scan_chains.py
 	$(PYTHON) tests/scan/scan_chains.py $< --chains 28 --through ula_slice=1 --out $@
 
-$(SIM_BUILD)/katla_ula/obj/scan_shift: $(SIM_BUILD)/katla_ula/3_place.v $(CELL_COPIES) $(SHIFT_BENCH) \
-		tests/scan/ula_slice_stub.sv tests/scan/scan_shift_top_tb.sv tools/sim.mk
+$(SIM_BUILD)/katla_ula/obj/scan_shift: $(SIM_BUILD)/katla_ula/shift.v $(SIM_BUILD)/katla_ula/clock_gates.svh \
+		$(CELL_COPIES) $(SHIFT_BENCH) tests/scan/ula_slice_stub.sv tests/scan/scan_shift_top_tb.sv tools/sim.mk
 	$(call compile_shift,$(SIM_BUILD)/katla_ula,scan_shift_top_tb,$<,\
 		tests/scan/ula_slice_stub.sv $(SHIFT_BENCH) tests/scan/scan_shift_top_tb.sv)
 
@@ -69,46 +82,72 @@ scan-shift: $(SIM_BUILD)/ula_slice/chains.args $(SIM_BUILD)/ula_slice/obj/scan_s
 		$(SHIFT_RUN) $$(cat $(SIM_BUILD)/katla_ula/chains.args)
 
 # The bench must fail on a slice netlist whose first SI pin in the file is
-# tied to 0, and name exactly one chain.
+# tied to 0, and name exactly one chain. It must also fail on a copy whose
+# first clock gate in the file has SE tied to 0, as if scan_en did not reach
+# it, and name exactly that gate.
 BROKEN_CHAIN := $(SIM_BUILD)/broken_chain
+CUT_GATE := $(SIM_BUILD)/cut_scan_enable
 
 scan-shift-selftest: $(SIM_BUILD)/ula_slice/3_place.v $(SIM_BUILD)/ula_slice/chains.args $(CELL_COPIES)
 	@mkdir -p $(BROKEN_CHAIN)
 	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $< > $(BROKEN_CHAIN)/3_place.v
-	$(call compile_shift,$(BROKEN_CHAIN),scan_shift_slice_tb,$(BROKEN_CHAIN)/3_place.v,\
+	$(call gate_copy,$(BROKEN_CHAIN)/3_place.v,$(BROKEN_CHAIN),)
+	$(call compile_shift,$(BROKEN_CHAIN),scan_shift_slice_tb,$(BROKEN_CHAIN)/shift.v,\
 		$(SRAM_MODELS) $(SHIFT_BENCH) tests/scan/scan_shift_slice_tb.sv)
 	@if $(SIM_TIMEOUT) $(BROKEN_CHAIN)/obj/scan_shift $(SHIFT_RUN) $$(cat $(SIM_BUILD)/ula_slice/chains.args) \
 		> $(BROKEN_CHAIN)/run.log 2>&1; then \
 		cat $(BROKEN_CHAIN)/run.log; echo "scan-shift-selftest: the broken chain passed"; exit 1; fi
 	@grep "FAIL scan chain" $(BROKEN_CHAIN)/run.log
 	@test $$(grep -c "FAIL scan chain" $(BROKEN_CHAIN)/run.log) -eq 1
-	@echo "scan-shift-selftest: the broken chain failed, as it must"
+	$(call gate_copy,$<,$(CUT_GATE),--cut-scan-enable 0)
+	$(call compile_shift,$(CUT_GATE),scan_shift_slice_tb,$(CUT_GATE)/shift.v,\
+		$(SRAM_MODELS) $(SHIFT_BENCH) tests/scan/scan_shift_slice_tb.sv)
+	@if $(SIM_TIMEOUT) $(CUT_GATE)/obj/scan_shift $(SHIFT_RUN) $$(cat $(SIM_BUILD)/ula_slice/chains.args) \
+		> $(CUT_GATE)/run.log 2>&1; then \
+		cat $(CUT_GATE)/run.log; echo "scan-shift-selftest: the gate without scan_en passed"; exit 1; fi
+	@grep "FAIL clock gate $$(sed -n 's/^clock gates: SE of \(.*\) tied low$$/\1/p' $(CUT_GATE)/clock_gates.log):" $(CUT_GATE)/run.log
+	@test $$(grep -c "FAIL clock gate" $(CUT_GATE)/run.log) -eq 1
+	@echo "scan-shift-selftest: the broken chain and the gate without scan_en failed, as they must"
 
 # RESET
 # The RTL runs in four states from X. The top takes every RTL file, slices
-# included.
+# included. The clock gate cells run on the kit's own model, and a checker
+# bound into each of them finds an unknown enable or gated clock.
 RESET_BUILD := $(SIM_BUILD)/reset
 RESET_SIM := $(SIMULATOR) sim --seed 1 --timescale 1ns/1ps
 RESET_TOP_RTL = $(shell $(PYTHON) scripts/design_files.py katla_ula --design design.json)
+RESET_CELLS := $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/reset/clock_gate_known.sv
 
 reset-sim:
 	$(PYTHON) scripts/own_check.py reset_sim_slice -- $(SIM_TIMEOUT) $(RESET_SIM) --top reset_slice_tb \
-		$(SLICE_RTL) $(SRAM_MODELS) tests/reset/reset_slice_tb.sv
+		$(SLICE_RTL) $(SRAM_MODELS) $(RESET_CELLS) tests/reset/reset_slice_tb.sv
 	$(PYTHON) scripts/own_check.py reset_sim_top -- $(SIM_TIMEOUT) $(RESET_SIM) --top reset_top_tb \
-		$(RESET_TOP_RTL) $(SRAM_MODELS) tests/reset/reset_top_tb.sv
+		$(RESET_TOP_RTL) $(SRAM_MODELS) $(RESET_CELLS) tests/reset/reset_top_tb.sv
 
 # Each bench must fail on a copy of the RTL that has lost the reset of one
-# control register: the slice's job flag and the APB ready.
+# control register: the slice's job flag and the APB ready. The slice bench
+# must also fail on a copy whose correlation SRAM, the only one of its size,
+# has the enable of its clock gate left open, and name that gate alone.
+GATE_MUTANT := u_corr_store.u_corr.u_clock_gate.u_cell
+
 reset-sim-selftest:
 	@mkdir -p $(RESET_BUILD)
 	sed "0,/^      armed <= 1'b0;$$/{//d}" rtl/slice_ctrl.sv > $(RESET_BUILD)/slice_ctrl.sv
 	@if $(SIM_TIMEOUT) $(RESET_SIM) --top reset_slice_tb $(patsubst rtl/slice_ctrl.sv,$(RESET_BUILD)/slice_ctrl.sv,$(SLICE_RTL)) \
-		$(SRAM_MODELS) tests/reset/reset_slice_tb.sv > $(RESET_BUILD)/slice_mutant.log 2>&1; then \
+		$(SRAM_MODELS) $(RESET_CELLS) tests/reset/reset_slice_tb.sv > $(RESET_BUILD)/slice_mutant.log 2>&1; then \
 		cat $(RESET_BUILD)/slice_mutant.log; echo "reset-sim-selftest: the slice without the job flag's reset passed"; exit 1; fi
 	@grep "FAIL ctl_armed unknown" $(RESET_BUILD)/slice_mutant.log
 	sed "0,/^            pready <= 1'b0;$$/{//d}" rtl/apb_regs.sv > $(RESET_BUILD)/apb_regs.sv
 	@if $(SIM_TIMEOUT) $(RESET_SIM) --top reset_top_tb $(patsubst rtl/apb_regs.sv,$(RESET_BUILD)/apb_regs.sv,$(RESET_TOP_RTL)) \
-		$(SRAM_MODELS) tests/reset/reset_top_tb.sv > $(RESET_BUILD)/top_mutant.log 2>&1; then \
+		$(SRAM_MODELS) $(RESET_CELLS) tests/reset/reset_top_tb.sv > $(RESET_BUILD)/top_mutant.log 2>&1; then \
 		cat $(RESET_BUILD)/top_mutant.log; echo "reset-sim-selftest: the top without the APB ready's reset passed"; exit 1; fi
 	@grep "FAIL apb_pready unknown" $(RESET_BUILD)/top_mutant.log
-	@echo "reset-sim-selftest: both copies failed, as they must"
+	sed 's/\.enable *(ce)/.enable      ()/' rtl/sram_256x64.sv > $(RESET_BUILD)/sram_256x64.sv
+	@if cmp -s rtl/sram_256x64.sv $(RESET_BUILD)/sram_256x64.sv; then \
+		echo "reset-sim-selftest: no clock gate enable was opened"; exit 1; fi
+	@if $(SIM_TIMEOUT) $(RESET_SIM) --top reset_slice_tb $(patsubst rtl/sram_256x64.sv,$(RESET_BUILD)/sram_256x64.sv,$(SLICE_RTL)) \
+		$(SRAM_MODELS) $(RESET_CELLS) tests/reset/reset_slice_tb.sv > $(RESET_BUILD)/gate_mutant.log 2>&1; then \
+		cat $(RESET_BUILD)/gate_mutant.log; echo "reset-sim-selftest: the slice with an open gate enable passed"; exit 1; fi
+	@grep "FAIL clock gate .*\.$(GATE_MUTANT)\.ENA unknown" $(RESET_BUILD)/gate_mutant.log
+	@test $$(grep -c "FAIL clock gate .*\.ENA unknown" $(RESET_BUILD)/gate_mutant.log) -eq 1
+	@echo "reset-sim-selftest: all three copies failed, as they must"
