@@ -112,3 +112,34 @@ reset-sim-selftest:
 		cat $(RESET_BUILD)/top_mutant.log; echo "reset-sim-selftest: the top without the APB ready's reset passed"; exit 1; fi
 	@grep "FAIL apb_pready unknown" $(RESET_BUILD)/top_mutant.log
 	@echo "reset-sim-selftest: both copies failed, as they must"
+
+# CAPTURE ACTIVITY
+# The routed slice of POWER_BUILD captures at the carriers' bin rate
+# (tests/power/capture_rate_tb.sv), with a SAIF of the window.
+POWER_BUILD ?= build
+POWER_OUT ?= build/power
+CAPTURE_SIM := $(POWER_OUT)/capture_sim
+CAPTURE_BENCH := tb/ula_bench_pkg.sv tests/power/capture_rate_tb.sv
+CAPTURE_RUN := +verilator+rand+reset+2 +verilator+seed+7
+CAPTURE_TIMEOUT := timeout 1800
+
+# The routed netlist also holds fill, decap and tap cells, whose empty models
+# the kit gives for RVT only.
+CAPTURE_CELLS := $(SHIFT_CELLS) $(foreach tag,L SL,$(SIM_BUILD)/cells/empty_$(tag).v)
+
+$(CAPTURE_SIM)/obj/capture_rate: $(POWER_BUILD)/ula_slice/final.v $(CAPTURE_CELLS) $(SRAM_MODELS) $(CAPTURE_BENCH) tools/sim.mk
+	@mkdir -p $(CAPTURE_SIM)
+	@printf '%s\n' $(CAPTURE_CELLS) $< $(SRAM_MODELS) $(CAPTURE_BENCH) > $(CAPTURE_SIM)/files.f
+	$(SIMULATOR) verilate --binary --timing --trace-saif --trace-underscore -Wno-fatal -j 4 \
+		--top-module capture_rate_tb -Mdir $(CAPTURE_SIM)/obj -o capture_rate \
+		-f $(CAPTURE_SIM)/files.f > $(CAPTURE_SIM)/compile.log 2>&1 || (tail -n 30 $(CAPTURE_SIM)/compile.log; exit 1)
+
+# The run's SAIF starts at time 0 and holds every scope, so it is cut to the
+# window and the testbench (tools/saif_window.py).
+$(CAPTURE_SIM)/whole.saif: $(CAPTURE_SIM)/obj/capture_rate
+	$(CAPTURE_TIMEOUT) $< $(CAPTURE_RUN) +window_cycles=$(POWER_WINDOW_CYCLES) +activity=$@ \
+		> $(CAPTURE_SIM)/run.log 2>&1 || (tail -n 20 $(CAPTURE_SIM)/run.log; rm -f $@; exit 1)
+	@grep -q "CAPTURE PASS" $(CAPTURE_SIM)/run.log || (rm -f $@; exit 1)
+
+$(POWER_OUT)/capture.saif: $(CAPTURE_SIM)/whole.saif
+	$(PYTHON) tools/saif_window.py --top capture_rate_tb --log $(CAPTURE_SIM)/run.log --out $@ $<
