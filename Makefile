@@ -9,6 +9,7 @@ include tools/equiv.mk
 include tools/sim.mk
 -include flow/layout.mk
 -include scripts/checks.mk
+-include scripts/power.mk
 -include flow/views.mk
 
 .PHONY: kit synth-slice synth-top check-kit check-kit-selftest model-test bench test signoff FORCE
