@@ -44,3 +44,19 @@ power-capture-selftest: $(POWER_OUT)/capture.saif $(POWER_OUT)/capture_power.log
 		echo "power-capture-selftest: a window shorter than asked passed"; exit 1; fi
 	@grep "window is" $(POWER_SELFTEST)/longer.log
 	@echo "power-capture-selftest: the renamed activity and the short window failed, as they must"
+
+# BREAKDOWN
+# Each level's sign-off power by part and by unit; the top counts every slice
+# at the power of the slice's own run.
+POWER_TOP_SIGNOFF ?= build/signoff/katla_ula
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	@mkdir -p $(POWER_OUT)
+	$(PYTHON) scripts/power_breakdown.py --level ula_slice --config signoff/ula_slice.toml \
+		--netlist $(POWER_BUILD)/ula_slice/final.v $(POWER_SIGNOFF)/power/instances.tsv > $(POWER_OUT)/breakdown_slice.txt
+	$(PYTHON) scripts/power_breakdown.py --level katla_ula --config signoff/katla_ula.toml \
+		--netlist $(POWER_BUILD)/katla_ula/final.v --clock clk pclk --block-run ula_slice=$(POWER_SIGNOFF) \
+		$(POWER_TOP_SIGNOFF)/power/instances.tsv > $(POWER_OUT)/breakdown_top.txt
+	@cat $(POWER_OUT)/breakdown_slice.txt $(POWER_OUT)/breakdown_top.txt
