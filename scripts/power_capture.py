@@ -133,7 +133,7 @@ def main():
         fail(f"a window of {arguments.window_cycles} cycles is shorter than {SHORTEST_WINDOW}")
     run = figures(arguments.run_log)
     if int(run.get("window_cycles", -1)) != arguments.window_cycles:
-        fail(f"the run's window is {run.get('window_cycles')} cycles, {arguments.window_cycles} asked")
+        fail(f"the run's window is {int(run.get('window_cycles', -1))} cycles, {arguments.window_cycles} asked")
     window_ps = arguments.window_cycles * period_ns * 1000.0
     duration_ps = saif_duration_ps(arguments.activity)
     if abs(duration_ps - window_ps) > 0.001 * window_ps:
