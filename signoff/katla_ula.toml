@@ -107,3 +107,7 @@ reason = "APB addresses are word aligned, and the block ignores the protection t
 [[goal]]                       # release 1.1, with clock gating: 656.4 mW in 1.0
 figure = "power_mw"
 max = 550
+
+[[mutants.keep]]
+module = "clock_gate"
+reason = "a wrapper of one kit cell: its enable is mutated where it is formed, and its test enable, which no functional run raises, is checked by the scan-shift simulation with every enable held low"

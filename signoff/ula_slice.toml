@@ -64,3 +64,7 @@ reason = "the interface ignores tag bits 15:13"
 [[goal]]                       # release 1.1, with clock gating: 107.8 mW in 1.0
 figure = "power_mw"
 max = 90
+
+[[mutants.keep]]
+module = "clock_gate"
+reason = "a wrapper of one kit cell: its enable is mutated where it is formed, and its test enable, which no functional run raises, is checked by the scan-shift simulation with every enable held low"
