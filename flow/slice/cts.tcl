@@ -25,7 +25,7 @@ estimate_parasitics -placement
 # REPAIR
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -hold_missed_only
 detailed_placement
 check_placement -verbose
 

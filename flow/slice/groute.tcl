@@ -11,10 +11,13 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 global_route -congestion_report_file $::env(OUT_DIR)/congestion.rpt -verbose
 
 # REPAIR
+# Hold goes first and pads only the ends that miss its margin. Run after the
+# setup repair, it put some 2,200 buffers into a crowded die, and the router
+# then gave up its incremental update and routed every net anew.
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -hold_missed_only
+repair_timing -setup -setup_margin 20 -repair_tns 100
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
