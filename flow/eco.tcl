@@ -16,7 +16,9 @@ report_worst_slack -min
 # Slew and capacitance first, then hold, then setup, each with a margin for
 # what extraction after the new wires moves and for the sign-off timer,
 # which read 4 ps worse on the slice's input ports than this stage. Only new
-# and resized cells move.
+# and resized cells move. Setup repair changes only cells of failing paths,
+# because its buffering on the routed die took some 4,000 nets off their
+# wires, and the detours of their new routes cost over 100 ps.
 set block [ord::get_db_block]
 if {[info exists ::env(ECO_HOOK)]} {
   source $::env(ECO_HOOK)
@@ -65,8 +67,8 @@ foreach inst [$block getInsts] {
   }
 }
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 10
-repair_timing -setup -setup_margin 20 -repair_tns 100
+repair_timing -hold -hold_margin 12 -hold_missed_only
+repair_timing -setup -setup_margin 20 -repair_tns 100 -few_cells
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
