@@ -284,15 +284,59 @@ short of the routed slice's latency, and the slices' registers ran 26 to
 
 - The slice flow writes the mean clock latency of the slice's registers at
   SS, measured from its clock pin on the routed database, to
-  ``build/ula_slice/clock_latency_slow.txt`` (238.7 ps in the current run).
+  ``build/ula_slice/clock_latency_slow.txt`` (255.3 ps in run T9).
 - Each slice pin gets a branch of its own from the root, a BUFx12f beside
   the root with repeaters along the band, and BUFx2 delay cells bring every
   pin to the latest one.
 - BUFx12f delay cells between the root and the top's tree then delay the
   top's registers until their mean arrival at SS equals the slice pin's
   arrival plus the slice latency, and any pin that is still early gets more
-  delay cells. Each step is about 16 ps, so the levels agree to within
-  about 8 ps.
+  delay cells.
+
+That balance is set on placement estimates, and the branches to the slices
+change once routed. In run T9 the routed top put the slices' registers 15 to
+49 ps after the top's at SS, though the tree stage had read them within
+14 ps. The top's detailed route stage (``flow/top/clock_balance.tcl``)
+therefore balances the levels again on the extracted wires:
+
+- The chip is timed flat at SS alone (``flow/top/flat_clock.tcl``), with
+  the slice's routed netlist and SPEF, and each slice's offset is the mean
+  arrival of its registers less the mean arrival of the top's registers, as
+  the flat timing check reports it.
+- The slice latency file alone read 20 ps short in the flat design, because
+  the slice flow times its clock port with an ideal edge. The difference is
+  kept for each slice, so the trim below can be timed in the stage itself.
+- Delay buffers in the top's trunk and BUFx2 cells at a slice pin are then
+  added or taken off, a step of 18 to 31 ps, and the changed nets are routed
+  again. What remains is trimmed by turning buffers of the top's trunk or of
+  a slice branch from RVT to LVT, which keeps every outline and wire.
+- Each offset is printed in ``5_2_route.log``, and the stage stops if the
+  flat timing can't run or any slice ends more than 10 ps off.
+
+.. list-table:: Slice register offsets against the top's registers at SS, run T9 (ps)
+   :header-rows: 1
+
+   * - Slice
+     - As routed
+     - Balanced
+   * - ``u_slice0``
+     - +15.1
+     - -0.5
+   * - ``u_slice1``
+     - +49.0
+     - +0.4
+   * - ``u_slice2``
+     - +39.2
+     - +3.0
+   * - ``u_slice3``
+     - +15.3
+     - -0.1
+   * - ``u_slice4``
+     - +45.0
+     - -3.0
+   * - ``u_slice5``
+     - +16.1
+     - +6.9
 
 Clock gates are placed by their sinks once the cells have a global place.
 A gate in front of an SRAM stands just outside the macro's clock pin, and

@@ -129,11 +129,16 @@ build/katla_ula/5_1_grt.odb: build/katla_ula/grt.sha
 build/katla_ula/grt.sha: build/katla_ula/4_cts.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ build/katla_ula/4_cts.odb flow/top/groute.tcl
 
-build/katla_ula/5_route.odb: build/katla_ula/route.sha
-	$(TOP_LAYOUT_ENV) $(TOP_FAST) $(call layout_step,flow/top/droute.tcl,build/katla_ula/5_2_route.log)
+# The slice clock balance times the chip flat at the slow corner.
+TOP_FLAT_CLOCK = SLICE_NETLIST=build/ula_slice/final.v SLICE_SPEF=build/ula_slice/final.spef \
+	FLAT_LIB_FILES="$(KIT_SLOW_LIBS) $(SRAM_LIBS)"
 
-build/katla_ula/route.sha: build/katla_ula/5_1_grt.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ build/katla_ula/5_1_grt.odb flow/top/droute.tcl
+build/katla_ula/5_route.odb: build/katla_ula/route.sha
+	$(TOP_LAYOUT_ENV) $(TOP_FAST) $(TOP_FLAT_CLOCK) $(call layout_step,flow/top/droute.tcl,build/katla_ula/5_2_route.log)
+
+build/katla_ula/route.sha: build/katla_ula/5_1_grt.odb build/ula_slice/final.spef FORCE
+	@$(PYTHON) scripts/stamp.py $@ build/katla_ula/5_1_grt.odb flow/top/droute.tcl flow/top/clock_balance.tcl \
+		flow/top/flat_clock.tcl build/ula_slice/clock_latency_slow.txt build/ula_slice/final.v build/ula_slice/final.spef
 
 build/katla_ula/6_eco.odb: build/katla_ula/eco.sha
 	$(TOP_LAYOUT_ENV) $(TOP_FAST) $(ECO_HOOK) TOP_LAYER=M7 $(call layout_step,flow/eco.tcl,build/katla_ula/6_eco.log)

@@ -13,6 +13,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # DETAILED ROUTE
 detailed_route -output_drc $::env(OUT_DIR)/5_2_route_drc.rpt -verbose 1
 
+# SLICE CLOCK BALANCE
+source flow/top/clock_balance.tcl
+
 # FILL
 filler_placement {DECAP* FILLER*}
 global_connect
