@@ -291,17 +291,21 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
 
+  # Held by name, since a delay buffer taken out in this round is destroyed.
   set held {}
   foreach inst [$balance_block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
-      lappend held $inst
+      lappend held [$inst getName]
     }
   }
   global_route -start_incremental
   set changes [step_branches $offsets [delay_step]]
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
+  foreach name $held {
+    set inst [$balance_block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
   }
   detailed_placement
   global_route -end_incremental

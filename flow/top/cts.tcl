@@ -60,8 +60,12 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock trees: [llength $clock_nets] nets, [expr {[llength $clock_nets] - 2}] behind clock gates"
+# The tree builder's default skew limit is a tenth of the period, which left
+# the top's port registers spread over 130 ps at SS. Sign-off holds them to
+# 5% of the period about their mean, so the skew is bounded here.
 clock_tree_synthesis \
   -clk_nets $clock_nets \
+  -max_skew 20 \
   -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 40 \
