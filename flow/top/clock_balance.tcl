@@ -7,7 +7,9 @@
 # outline and pins, so no wire moves.
 set balance_block [ord::get_db_block]
 set balance_limit 10.0
-set balance_target 4.0
+# Each round of buffer steps reroutes the branches and can move a settled
+# slice by 20 ps, so the rounds stop as soon as every slice is within 7 ps.
+set balance_target 7.0
 set balance_delay_cell BUFx2_ASAP7_75t_R
 
 set handle [open build/ula_slice/clock_latency_slow.txt]
