@@ -188,6 +188,13 @@ check-floorplan-selftest: build/ula_slice/2_floorplan.odb
 		echo "check-floorplan-selftest: the via at a pin edge passed"; exit 1; fi
 	@grep -q "FAIL no M4 to M5 supply via" build/ula_slice/via_at_pin_edge_check.log
 	@echo "check-floorplan-selftest: the via at a pin edge failed, as it must"
+	LEF_FILES="$(TECH_LEF) $(KIT_LEFS) $(SRAM_LEFS)" DEF_FILE=build/ula_slice/2_floorplan.def \
+		BAD_DEF_FILE=build/ula_slice/gate_off_scan_en.def openroad -exit tests/cases/floorplan/gate_off_scan_en.tcl > build/ula_slice/gate_off_scan_en.log 2>&1
+	@if LEVEL=ula_slice STAGE=floorplan DEF_FILE=build/ula_slice/gate_off_scan_en.def LEF_FILES="$(TECH_LEF) $(KIT_LEFS) $(SRAM_LEFS)" \
+		openroad -exit scripts/check_floorplan.tcl > build/ula_slice/gate_off_scan_en_check.log 2>&1; then \
+		echo "check-floorplan-selftest: the gate off scan_en passed"; exit 1; fi
+	@grep -q "FAIL every clock gate's test enable on scan_en" build/ula_slice/gate_off_scan_en_check.log
+	@echo "check-floorplan-selftest: the gate off scan_en failed, as it must"
 
 # PICTURES
 pictures: build/ula_slice/6_eco.odb build/katla_ula/6_eco.odb

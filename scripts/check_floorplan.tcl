@@ -152,12 +152,24 @@ proc chain_report {} {
       incr open
     }
   }
+  set gates 0
+  set gates_enabled 0
+  foreach inst [$block getInsts] {
+    if {[string match "ICG*" [[$inst getMaster] getName]]} {
+      incr gates
+    }
+  }
   foreach iterm [sink_iterms [[$block findBTerm scan_en] getNet]] {
-    if {[[$iterm getMTerm] getName] eq "SE"} {
+    if {[[$iterm getMTerm] getName] ne "SE"} {
+      continue
+    }
+    if {[string match "ICG*" [[[$iterm getInst] getMaster] getName]]} {
+      incr gates_enabled
+    } else {
       incr enable
     }
   }
-  return [list $flops $open $enable]
+  return [list $flops $open $enable $gates $gates_enabled]
 }
 proc chain_length {port} {
   set block [ord::get_db_block]
@@ -302,7 +314,8 @@ if {$level eq "ula_slice"} {
 }
 
 # CHAINS
-lassign [chain_report] flops open enable
+lassign [chain_report] flops open enable gates gates_enabled
+result [expr {$gates_enabled == $gates}] "every clock gate's test enable on scan_en ($gates_enabled of $gates)"
 if {$stage eq "floorplan"} {
   result [expr {$flops > 0 && $enable == $flops}] "every scan flop on scan_en ($enable of $flops)"
 } elseif {$flops > 0} {
