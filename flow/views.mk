@@ -113,12 +113,12 @@ TOP_NETLIST_CHECK = CELL=katla_ula TECH_LEF=$(TECH_LEF) LEF_FILES="$(KIT_LEFS) $
 	SPEF_FILE=$(TOP_VIEWS_DIR)/katla_ula.spef
 
 views-check: $(SLICE_VIEW_FILES) $(TOP_VIEW_FILES)
-	$(SLICE_VIEW_CHECK) VIEW_LEF=$(SLICE_VIEWS_DIR)/ula_slice.lef openroad -no_splash -exit scripts/check_views.tcl
-	$(TOP_VIEW_CHECK) VIEW_LEF=$(TOP_VIEWS_DIR)/katla_ula.lef openroad -no_splash -exit scripts/check_views.tcl
+	$(SLICE_VIEW_CHECK) VIEW_LEF=$(SLICE_VIEWS_DIR)/ula_slice.lef $(PYTHON) scripts/own_check.py views_slice -- openroad -no_splash -exit scripts/check_views.tcl
+	$(TOP_VIEW_CHECK) VIEW_LEF=$(TOP_VIEWS_DIR)/katla_ula.lef $(PYTHON) scripts/own_check.py views_top -- openroad -no_splash -exit scripts/check_views.tcl
 	$(KLAYOUT_PYTHON) scripts/check_gds.py --cell ula_slice --def build/ula_slice/final.def --black-box 'fakeram*' \
 		$(SLICE_VIEWS_DIR)/ula_slice.gds
-	$(KLAYOUT_PYTHON) scripts/check_gds.py --cell katla_ula --def build/katla_ula/final.def --black-box 'fakeram*' \
-		$(TOP_VIEWS_DIR)/katla_ula.gds
+	$(PYTHON) scripts/own_check.py gds_top -- $(KLAYOUT_PYTHON) scripts/check_gds.py --cell katla_ula \
+		--def build/katla_ula/final.def --black-box 'fakeram*' $(TOP_VIEWS_DIR)/katla_ula.gds
 	$(foreach mode,$(VIEW_MODES),$(SLICE_NETLIST_CHECK) SDC_FILE=$(SLICE_VIEWS_DIR)/ula_slice_$(mode).sdc $(NETLIST_CHECK) \
 		> build/ula_slice/views_check_$(mode).log 2>&1 || (tail -n 20 build/ula_slice/views_check_$(mode).log; exit 1); \
 		grep "^netlist view" build/ula_slice/views_check_$(mode).log;)
