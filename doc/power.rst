@@ -107,6 +107,39 @@ cells. The SRAM models charge a read on every clock edge whether selected or
 not, and no clock in release 1.0 is gated, so capture power is set almost
 entirely by the clock.
 
+Release 1.1
+-----------
+
+Run S13, the gated slice, by the same script. The analysis figure comes from
+S13's sign-off workload (57.7 mW over 50,789 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - With estimates (mW)
+     - Without (mW)
+     - 1.0 without (mW)
+   * - capture at the carriers' rate
+     - 21.4
+     - 3.3
+     - 66.5
+   * - analysis
+     - 66.9
+     - 48.8
+     - 95.5
+   * - slot average
+     - 23.2
+     - 5.1
+     - 67.6
+
+While capturing, the gated slice draws 1.2 mW in its clock tree (the trunk
+up to the gates and the registers left on ``clk``), 1.7 mW in the SRAMs'
+Liberty power, most of it leakage, 0.3 mW in its flops and 0.2 mW in
+combinational cells. Capture power without the fixed estimates is a
+twentieth of 1.0's, against the goal of a quarter. The activity of the
+window annotated 98.8% of the pins.
+
 Running it
 ----------
 

@@ -231,9 +231,56 @@ router's count at its end. Cell area leaves out taps, fill and decap.
      - 0
      - 2,371 of its own
      - closure.rst
+   * - S12
+     - ``ula_slice``
+     - ed3145e
+     - ECO (clock gates, hold repair on every endpoint)
+     - -122.9 (ECO stage)
+     - -314
+     - +12.5 (ECO stage)
+     - 3,199 after hold repair, then all nets routed anew
+     - 0
+     - not read
+     - gating.rst
+   * - S13
+     - ``ula_slice``
+     - aad01ab
+     - ECO, whole sign-off (PASS, recorded)
+     - +11.95 (ECO stage); +6.5 (sign-off, SS)
+     - 0
+     - +7.7 (sign-off, FF)
+     - 0
+     - 0
+     - 14,368
+     - gating.rst
+   * - T9
+     - ``katla_ula``
+     - c16bd4b
+     - ECO on S12's slice; sign-off slack, clocks, electrical (FAIL: port skew 69.7 ps at SS)
+     - +20.9 (ECO stage)
+     - 0
+     - +13.2 (ECO stage)
+     - 0
+     - 0
+     - not read
+     - gating.rst
+   * - T10
+     - ``katla_ula``
+     - 14186b1
+     - ECO, whole sign-off (FAIL on clocks alone, recorded)
+     - +13.9 (ECO stage); +11.1 (sign-off, SS)
+     - 0
+     - +11.8 (sign-off, FF); +7.8 at SS
+     - 0
+     - 0
+     - 2,601 of its own
+     - gating.rst
 
 The release commit 094d209 was built again from a clean clone with an empty
 build folder by ``make signoff SIGNOFF_FLAGS=--release``. It gave the same
 routed DEFs and netlists as S11 and T8, file for file, and is no new row; its
 release verdicts (SIGNOFF PASS on both levels) are in closure.rst, section
 Release bars.
+
+From S12 on, the ECO stage's slack is the flow's own report (both corners
+loaded), since the routed check was not run on every run.
