@@ -63,8 +63,9 @@ equiv: build/ula_slice/$(EQUIV_STAGE).odb build/katla_ula/$(EQUIV_STAGE).odb
 
 # The check must find the top netlist with its first AND2x2_ASAP7_75t_R turned into an OR gate, and
 # say so with exit 1. The top is used because such a change in the slice ran for nine minutes and
-# ended with no answer (exit 2). It must also find the slice netlist whose first clock gate has
-# ENA tied to 1, at the clock pin of the SRAM behind it.
+# ended with no answer (exit 2). It must also find the slice netlist whose allocation map gate has
+# ENA tied to 1, at the clock pin of the SRAM behind it. A register group's gate tied open gave no
+# answer within the budget (exit 2), so an SRAM's gate is taken.
 equiv-selftest: build/katla_ula/$(EQUIV_STAGE).odb build/ula_slice/$(EQUIV_STAGE).odb
 	$(call equiv_inputs,katla_ula,selftest)
 	mv build/equiv/selftest/in/net.v build/equiv/selftest/unchanged.v
@@ -75,7 +76,8 @@ equiv-selftest: build/katla_ula/$(EQUIV_STAGE).odb build/ula_slice/$(EQUIV_STAGE
 		if [ $$status -ne 1 ]; then echo "equiv-selftest: the changed netlist ended with exit $$status"; exit 1; fi
 	$(call equiv_inputs,ula_slice,gate_selftest)
 	mv build/equiv/gate_selftest/in/net.v build/equiv/gate_selftest/unchanged.v
-	sed -z "s/\(ICG[^;]*\.ENA(\)[^)]*)/\11'b1)/" build/equiv/gate_selftest/unchanged.v > build/equiv/gate_selftest/in/net.v
+	sed -z "s/\(u_alloc\.u_map\.u_clock_gate\.u_cell [^;]*\.ENA(\)[^)]*)/\11'b1)/" build/equiv/gate_selftest/unchanged.v \
+		> build/equiv/gate_selftest/in/net.v
 	@if cmp -s build/equiv/gate_selftest/unchanged.v build/equiv/gate_selftest/in/net.v; then \
 		echo "equiv-selftest: no clock gate enable was changed"; exit 1; fi
 	@$(call equiv_run,gate_selftest) > build/equiv/gate_selftest/check.log 2>&1; status=$$?; tail -n 1 build/equiv/gate_selftest/check.log; \
