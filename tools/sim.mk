@@ -105,7 +105,7 @@ scan-shift-selftest: $(SIM_BUILD)/ula_slice/3_place.v $(SIM_BUILD)/ula_slice/cha
 	@if $(SIM_TIMEOUT) $(CUT_GATE)/obj/scan_shift $(SHIFT_RUN) $$(cat $(SIM_BUILD)/ula_slice/chains.args) \
 		> $(CUT_GATE)/run.log 2>&1; then \
 		cat $(CUT_GATE)/run.log; echo "scan-shift-selftest: the gate without scan_en passed"; exit 1; fi
-	@grep "FAIL clock gate $$(sed -n 's/^clock gates: SE of \(.*\) tied low$$/\1/p' $(CUT_GATE)/clock_gates.log):" $(CUT_GATE)/run.log
+	@grep -F "FAIL clock gate $$(sed -n 's/^clock gates: SE of \(.*\) tied low$$/\1/p' $(CUT_GATE)/clock_gates.log):" $(CUT_GATE)/run.log
 	@test $$(grep -c "FAIL clock gate" $(CUT_GATE)/run.log) -eq 1
 	@echo "scan-shift-selftest: the broken chain and the gate without scan_en failed, as they must"
 
