@@ -172,8 +172,9 @@ early: build/ula_slice/3_place.odb build/katla_ula/3_place.odb
 	signoff run signoff/katla_ula.toml --early build/katla_ula/3_place.def --out build/signoff/katla_ula_early
 
 # The check must refuse a slice floorplan with a bank turned the wrong way,
-# and one with a supply via at an SRAM pin edge.
-check-floorplan-selftest: build/ula_slice/2_floorplan.odb
+# one with a supply via at an SRAM pin edge and one with a clock gate off
+# scan_en, and a top floorplan with a cell beside the keep-out.
+check-floorplan-selftest: build/ula_slice/2_floorplan.odb build/katla_ula/2_floorplan.odb
 	LEF_FILES="$(TECH_LEF) $(KIT_LEFS) $(SRAM_LEFS)" DEF_FILE=build/ula_slice/2_floorplan.def \
 		BAD_DEF_FILE=build/ula_slice/turned_bank.def openroad -exit tests/cases/floorplan/turn_bank.tcl > build/ula_slice/turned_bank.log 2>&1
 	@if LEVEL=ula_slice STAGE=floorplan DEF_FILE=build/ula_slice/turned_bank.def LEF_FILES="$(TECH_LEF) $(KIT_LEFS) $(SRAM_LEFS)" \
@@ -195,6 +196,13 @@ check-floorplan-selftest: build/ula_slice/2_floorplan.odb
 		echo "check-floorplan-selftest: the gate off scan_en passed"; exit 1; fi
 	@grep -q "FAIL every clock gate's test enable on scan_en" build/ula_slice/gate_off_scan_en_check.log
 	@echo "check-floorplan-selftest: the gate off scan_en failed, as it must"
+	LEF_FILES="$(TECH_LEF) $(KIT_LEFS) build/ula_slice/ula_slice.lef" DEF_FILE=build/katla_ula/2_floorplan.def \
+		BAD_DEF_FILE=build/katla_ula/cell_at_keepout.def openroad -exit tests/cases/floorplan/cell_at_keepout.tcl > build/katla_ula/cell_at_keepout.log 2>&1
+	@if $(TOP_CHECK_ENV) STAGE=floorplan DEF_FILE=build/katla_ula/cell_at_keepout.def \
+		openroad -exit scripts/check_floorplan.tcl > build/katla_ula/cell_at_keepout_check.log 2>&1; then \
+		echo "check-floorplan-selftest: the cell beside the keep-out passed"; exit 1; fi
+	@grep -q "FAIL no cell in the keep-out or within 27 nm of it" build/katla_ula/cell_at_keepout_check.log
+	@echo "check-floorplan-selftest: the cell beside the keep-out failed, as it must"
 
 # PICTURES
 pictures: build/ula_slice/6_eco.odb build/katla_ula/6_eco.odb

@@ -299,17 +299,28 @@ if {$level eq "ula_slice"} {
     }
   }
   result [expr {[llength [lsort -unique $layers_found]] == 6}] "keep-out obstructs M1 to M6 at 40% and 55% ([lsort -unique $layers_found])"
+  # A cell's M1 rails reach 9 nm beyond its outline and need 18 nm of M1
+  # spacing, so outlines and rows keep 27 nm clear of the keep-out.
+  set clear 0.027
   set inside 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       continue
     }
     set box [$inst getBBox]
-    if {[um [$box xMax]] > $centre_x - 12.5 && [um [$box xMin]] < $centre_x + 12.5 && [um [$box yMax]] > $centre_y - 12.5 && [um [$box yMin]] < $centre_y + 12.5} {
+    if {[um [$box xMax]] > $centre_x - 12.5 - $clear && [um [$box xMin]] < $centre_x + 12.5 + $clear && [um [$box yMax]] > $centre_y - 12.5 - $clear && [um [$box yMin]] < $centre_y + 12.5 + $clear} {
       incr inside
     }
   }
-  result [expr {$inside == 0}] "no cell in the keep-out ($inside found)"
+  result [expr {$inside == 0}] "no cell in the keep-out or within 27 nm of it ($inside found)"
+  set rows_near 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[um [$box xMax]] > $centre_x - 12.5 - $clear && [um [$box xMin]] < $centre_x + 12.5 + $clear && [um [$box yMax]] > $centre_y - 12.5 - $clear && [um [$box yMin]] < $centre_y + 12.5 + $clear} {
+      incr rows_near
+    }
+  }
+  result [expr {$rows_near == 0}] "no row in the keep-out or within 27 nm of it ($rows_near found)"
   set chain_ports {scan_in[24] scan_in[25] scan_in[26] scan_in[27]}
 }
 

@@ -66,10 +66,19 @@ puts [format "keep-out: centre %.3f %.3f um" $keepout_x $keepout_y]
 # Cells belong in the band only, so the rows beside the slices and in the
 # column channels are removed, and the band's rows are cut at the keep-out.
 # Two rows stay free along each row of slices, so no cell abuts a slice.
+# A cell's M1 rails reach 9 nm beyond its outline and need the layer's
+# spacing beside them, so the rows are cut at the keep-out grown by two
+# sites (0.108 um) on each side: a row that ends or starts within that
+# margin of the keep-out is cut too.
 set band_bottom [expr {$band_bottom + 0.54}]
 set band_top [expr {$upper_y - 0.54}]
 set site_width [ord::microns_to_dbu 0.054]
+set row_margin [expr {2 * $site_width}]
 lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
+set keepout_x0 [expr {$keepout_x0 - $row_margin}]
+set keepout_y0 [expr {$keepout_y0 - $row_margin}]
+set keepout_x1 [expr {$keepout_x1 + $row_margin}]
+set keepout_y1 [expr {$keepout_y1 + $row_margin}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   set row_y0 [$box yMin]
