@@ -48,28 +48,27 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREES
-# Trees are built on the listed nets only, so every net behind a clock gate
-# is listed too, or its registers would hang on the gate unbuffered.
-set clock_nets {clock_root_net pclk}
-foreach inst [$block getInsts] {
-  if {[string match "ICG*" [[$inst getMaster] getName]]} {
-    set gated [[$inst findITerm GCLK] getNet]
-    if {$gated ne "NULL"} {
-      lappend clock_nets [$gated getName]
-    }
-  }
-}
-puts "clock trees: [llength $clock_nets] nets, [expr {[llength $clock_nets] - 2}] behind clock gates"
+# The tree of clk is built from the root buffer's output: the clock is
+# defined there for the tree builder alone, and the SDC is read again after.
+# Built so, the tree runs through the clock gates and balances each gate's
+# registers against the free ones. Built net by net (-clk_nets with each
+# gate's output listed), each gate's tree was left unbalanced against the
+# rest, and the gated registers ran 110 to 180 ps after the free ones at SS,
+# which put the free port registers 72 ps early against the mean.
+create_clock -name clk -period [get_property [get_clocks clk] period] [get_pins clock_root/Y]
 # The tree builder's default skew limit is a tenth of the period, which left
 # the top's port registers spread over 130 ps at SS. Sign-off holds them to
 # 5% of the period about their mean, so the skew is bounded here.
 clock_tree_synthesis \
-  -clk_nets $clock_nets \
   -max_skew 20 \
   -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 40 \
   -max_slew 50
+read_sdc $::env(SDC_FILE)
+if {[get_full_name [get_property [get_clocks clk] sources]] ne "clk"} {
+  error "clock tree: clk is not defined on its port again after the tree"
+}
 
 # The wire from the clock pin on the west edge to the root at the centre is
 # some 400 um long, and left alone it slowed the root's input edge to 386 ps.
