@@ -132,6 +132,14 @@ middle slice, whose lanes are the hottest logic. The band's rows are cut at
 it, and routing obstructions cover it on M1 to M6. The bin streams of slices
 1, 2, 4 and 5 pass beside it within the band, or over it on M7.
 
+A cell's M1 rails reach 9 nm beyond its outline and need 18 nm of spacing,
+so a row that merely ends at the keep-out puts metal in it. The rows are
+therefore cut at the keep-out grown by two sites (0.108 um) on every side,
+and the floorplan check holds rows and cell outlines 27 nm clear of it. In
+run T10 the row above the keep-out started 1 nm above its edge and 25 rail
+shapes entered it by 8 nm; the check refuses that floorplan (95 cells and
+94 rows too close).
+
 Pins
 ~~~~
 
@@ -344,9 +352,18 @@ any other gate at the centre of the registers behind it. The gate's CLK pin
 is a sink of the register tree, and the tree builder balances the branch
 behind each gate against the free ones. The slice's SRAMs are all gated, so
 none of them needs the older fix of hanging the clock pin on a register
-leaf, which ``flow/clock_pins.tcl`` still applies to any ungated macro. At
-the top the tree is built on listed nets only, so every net behind a gate
-is added to the list.
+leaf, which ``flow/clock_pins.tcl`` still applies to any ungated macro.
+
+At the top the clock is defined at the root buffer's output for the tree
+builder alone, so that it builds one tree from the root through the gates,
+and the SDC is read again after it. Up to run T10 the tree was built net by
+net, with each gate's output listed, and the tree builder then leaves a
+gate's tree unbalanced against the rest: the gated registers ran 110 to
+180 ps after the free ones at SS, and the free port registers (the skid
+buffers' outputs) sat 72 ps early against the mean, beyond sign-off's
+45.2 ps. Built as one tree (run T11), the port registers lie -20.0 to
++16.5 ps from the mean of all the top's registers at SS on the routed,
+extracted layout.
 
 The enable of each gate is timed as a setup and hold check against the
 gate's clock, and every stage reports the worst of each. A gate whose ENA or

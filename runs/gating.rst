@@ -113,6 +113,44 @@ reads cell outlines and did not see it. Both are listed in signoff/pending
 (``gds_top``, ``views_top``), and the fix is to snap the keep-out to the row
 grid or cut the row beside it.
 
+T11: one tree through the gates, and the keep-out's rows
+--------------------------------------------------------
+
+We read the clock arrival of every top register at SS after the tree stage
+of T10's flow, grouped by the gate in front of it (a scratch timing script
+on placement estimates, not kept). The free registers sat at 854 ps, the
+gated ones at 925 to 1,033 ps: each gate's CLK pin was a leaf of the main
+tree, and the gate (about 30 ps) and its own tree (84 to 146 ps) came on
+top. The tree builder had been given each gate's output net in its list,
+and it builds such nets as separate trees without balancing them against
+the rest. The skid buffers' output registers are free, so they fell early.
+
+The top's tree is now built with the clock defined at the root buffer's
+output for the tree builder alone, so it traces one tree through the gates
+and balances them, and the SDC is read again after it (flow/top/cts.tcl).
+At the tree stage the top's registers then spread over 922 to 944 ps, every
+gate's group within 13 ps of the free ones. The rest of the flow is as in
+T10. On the routed top, sign-off's timing and clock groups (``signoff run
+--only clocks,timing``, project build) gave::
+
+   port_skew/func/SS/clk: 0.016844 ns (at most 0.045211), u_skid3.out_data[3]$_DFFE_PP_/CLK at 0.6618, mean 0.6786; 0 of 1050 port registers over
+   port_skew/func/TT/clk: 0.0099138 ns (at most 0.045211), u_skid3.out_data[3]$_DFFE_PP_/CLK at 0.4794, mean 0.4893; 0 of 1050 port registers over
+   port_skew/func/FF/clk: 0.0085223 ns (at most 0.045211), u_skid2.in_ready$_DFF_P_/CLK at 0.3902, mean 0.3816; 0 of 1050 port registers over
+   figures: period_ns=0.90422 setup_slack_ns=0.040514 hold_slack_ns=0.0116
+
+Setup at SS rose from +11.1 to +40.5 ps, since the gate enables no longer
+see gates clocked after their registers' tree. Flat timing (``make
+flat-timing``) passed at SS (+21.6 ps setup and hold) and FF (+207.8 ps,
++12.0 ps), with the slices' registers -3.1 to +9.5 ps from the top's at SS
+and +6.8 to +13.4 ps at FF.
+
+The rows beside the monitor keep-out are now cut at the keep-out grown by
+two sites (flow/top/floorplan.tcl), and the floorplan check holds rows and
+cell outlines 27 nm clear of it. That check fails T10's floorplan (95 cells
+and 94 rows too close) and a self-test case with one tap cell 1 nm above the
+keep-out. ``make views-check`` then passed ``views_top`` and ``gds_top``,
+and signoff/pending is empty.
+
 Before and after
 ----------------
 
