@@ -151,10 +151,27 @@ and 94 rows too close) and a self-test case with one tap cell 1 nm above the
 keep-out. ``make views-check`` then passed ``views_top`` and ``gds_top``,
 and signoff/pending is empty.
 
+A clean clone of commit 34246a0 with an empty build folder rebuilt both
+levels to the same routed DEFs and netlists as the project's build, and
+``signoff run ... --record`` on each level gave (the slice's figures equal
+S13's)::
+
+   SIGNOFF PASS ula_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   PASS  clocks       16 of 16 items passed, 525 s
+   PASS  drc          3 of 3 items passed, 6363 s
+           note: the deck ran on 838 of the die's 4187 windows; --seed draws others
+   PASS  mutants      3 of 3 items passed, 2944 s
+   figures: ... cell_area_um2=2308.6 wire_length_um=7.1179e+05 power_mw=353.74 period_ns=0.90422 setup_slack_ns=0.040514 hold_slack_ns=0.0116 ...
+   SIGNOFF PASS katla_ula: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+That clone stood where the specification's locked limits were out of
+reach, so neither run compared them (lock: N/A). The release bars below were
+run from a clone where they are compared.
+
 Before and after
 ----------------
 
-Sign-off figures (S11 and T8 for 1.0; S13 and T10 for 1.1), typical corner
+Sign-off figures (S11 and T8 for 1.0; S13, T10 and T11 for 1.1), typical corner
 for power, with the SRAMs' fixed estimates (18.1 mW a slice) included.
 
 .. list-table:: ``ula_slice``
@@ -212,32 +229,42 @@ for power, with the SRAMs' fixed estimates (18.1 mW a slice) included.
    * - Figure
      - 1.0 (T8)
      - 1.1 (T10)
+     - 1.1 (T11)
    * - power on the workload, six slices included
      - 656.4 mW
      - 354.9 mW
+     - 353.7 mW
    * - the top's own logic (Liberty)
      - 9.8 mW
      - 8.7 mW
+     - 7.5 mW
    * - setup at SS, hold at FF
      - +35.9, +12.6 ps
      - +11.1, +11.8 ps
+     - +40.5, +11.6 ps
    * - slices' registers against the top's at SS
      - +26 to +37 ps
      - -3.0 to +5.2 ps
+     - -3.1 to +9.5 ps
    * - port-register skew at SS (limit 45.2 ps)
      - passed
      - 72.2 ps, failed
+     - 16.8 ps
    * - synthesized cells of its own
      - 8,530
+     - 7,614
      - 7,614
    * - die
      - 419,907 um2
      - 408,670 um2
+     - 408,670 um2
    * - static IR drop at the bump feeds
      - 1.32%
      - 0.81%
+     - 0.81%
    * - mutants
      - 28 of 30, 14 of 20
+     - 26 of 30, 15 of 20
      - 26 of 30, 15 of 20
 
 The capture-rate and slot figures come from ``make power-capture``
@@ -334,8 +361,10 @@ The trace of the tree in ``make power-breakdown`` stops at the gates, so in
 against sign-off's 18.9 mW) and its clock tree reads 1.1 mW against
 sign-off's 4.0 mW. The parts table above uses sign-off's own groups.
 
-The top's own logic draws 8.7 mW of Liberty power in T10 (9.8 mW in 1.0),
-and the block 354.9 mW with each slice at its own run's 57.7 mW.
+The top's own logic draws 7.5 mW of Liberty power in T11 (8.7 mW in T10,
+9.8 mW in 1.0), and the block 353.7 mW with each slice at its own run's
+57.7 mW. T11 differs from T10 only in the top's rows beside the keep-out
+and in its clock tree.
 
 What failed or went unchecked
 -----------------------------
@@ -350,8 +379,10 @@ What failed or went unchecked
   ``bin_symbol`` bit 0 at bin start, as 110 of 1.0); at the top, four of the
   30 (0: ``recip_step`` at the last pass, as 2 of 1.0; 2: a reset value of
   ``mirror_entry_next``; 13: ``u_skid1.skid_data[35]`` stuck at 1; 17:
-  ``u_slice2.u_bin_store.write_data[83]`` stuck at 0) and five of the 20.
-  The top's 91 and 97 and the slice's 102 and 105 only open a gate in more
+  ``u_slice2.u_bin_store.write_data[83]`` stuck at 0) and five of the 20
+  (91, 92, 97, 101 and 102 in T11). The top's 101 makes the change of the
+  slice's 106 in another slice, and 92 (the corrections store's
+  ``!lane_active`` term stuck at 1) was not examined. The top's 91 and 97 and the slice's 102 and 105 only open a gate in more
   cycles, which changes no output; the top is too large for the sign-off
   command's proof of that. The top's 102 inverts the sums queue's choice of
   a free entry, which traffic that never fills more than two entries does

@@ -275,12 +275,29 @@ router's count at its end. Cell area leaves out taps, fill and decap.
      - 0
      - 2,601 of its own
      - gating.rst
+   * - T11
+     - ``katla_ula``
+     - 34246a0
+     - ECO, whole sign-off (PASS, recorded from a clean clone)
+     - +30.7 (ECO stage); +40.5 (sign-off, SS)
+     - 0
+     - +11.6 (sign-off, FF)
+     - 0
+     - 0
+     - 2,309 of its own
+     - gating.rst
 
 The release commit 094d209 was built again from a clean clone with an empty
 build folder by ``make signoff SIGNOFF_FLAGS=--release``. It gave the same
 routed DEFs and netlists as S11 and T8, file for file, and is no new row; its
 release verdicts (SIGNOFF PASS on both levels) are in closure.rst, section
 Release bars.
+
+T11 was first built in the project's build, where sign-off's clock and
+timing groups and the project's own checks were read. A clean clone of the
+same commit with an empty build folder rebuilt both levels to the same
+routed DEFs and netlists, file for file, and made the recorded runs. Its
+slice gave the figures of S13, digit for digit, and is no new row.
 
 From S12 on, the ECO stage's slack is the flow's own report (both corners
 loaded), since the routed check was not run on every run.
