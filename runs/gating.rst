@@ -168,6 +168,18 @@ That clone stood where the specification's locked limits were out of
 reach, so neither run compared them (lock: N/A). The release bars below were
 run from a clone where they are compared.
 
+The release bars were run from a clean clone made at 34246a0, where every
+prerequisite of ``make signoff`` passed, fast-forwarded by commits of
+documents and records to the release commit 570eab0 (README, section
+Sign-off). The slice ran on 18bc8d6 and again on 570eab0, the top on
+570eab0::
+
+   SIGNOFF PASS ula_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 2596 s
+           note: the deck ran on 838 of the die's 4187 windows; --seed draws others
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS katla_ula: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Before and after
 ----------------
 
