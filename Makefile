@@ -7,6 +7,7 @@ SYNTH_EFFORT := high
 include tools/tools.mk
 include tools/equiv.mk
 include tools/sim.mk
+include tools/lockstep.mk
 -include flow/layout.mk
 -include scripts/checks.mk
 -include scripts/power.mk
