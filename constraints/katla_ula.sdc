@@ -72,7 +72,7 @@ set_input_delay {*}$core -min 0 [get_ports res_tready]
 set_output_delay {*}$core -max 450 [get_ports {res_tvalid res_tdata res_tlast res_tuser}]
 set_output_delay {*}$core -min 0 [get_ports {res_tvalid res_tdata res_tlast res_tuser}]
 
-# Scan ports carry no data in functional mode. They get a token outside budget there and stay timed.
+# Scan ports carry no data in functional mode. They get a token outside budget there.
 if {$timing_mode eq "shift"} {
     set scan_max 4000
 } else {
@@ -103,6 +103,19 @@ set_input_delay {*}$apb -max $scan_max [get_ports {scan_in[27]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[27]}]
 set_output_delay {*}$apb -max $scan_max [get_ports {scan_out[27]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[27]}]
+
+# SCAN OUTSIDE SHIFT
+# Outside shift the scan enable is low (held in func, free in the flow's
+# layout mode, where it only settles within a shift cycle), so every scan flop
+# takes D. The library's setup check at SI has no condition on SE, and the
+# timer would time scan_in against the functional clock. The equivalence
+# check, with scan_en held low and the scan ports off the RTL, proves that no
+# register and no functional output depends on scan_in then, and scan_out
+# carries data only in shift. Hold stays timed.
+if {$timing_mode ne "shift"} {
+    set_false_path -setup -from [get_ports scan_in]
+    set_false_path -setup -to [get_ports scan_out]
+}
 
 # RESETS
 # rst_n and presetn reach only the first stages of their reset synchronizers, which sample them

@@ -80,8 +80,34 @@ Top-level ports
      - asynchronous, bounded to 904.22
      -
 
-The scan ports carry no data in ``func``. They keep a token budget of 20 ps
-there, so their paths stay timed, and the tester's 4 ns in ``shift``.
+Scan ports
+----------
+
+Each scan flop is an SDFHx1, whose mux takes SI while SE is high. In
+``func`` the case analysis holds ``scan_en`` low, so SI is never selected,
+but the library's setup check at SI carries no condition on SE. The timer
+therefore timed ``scan_in`` to the first flop of each chain at the
+functional period, with whatever input delay the port had. In the slice the
+scan ports took the band's 640 ps in ``func``, and in release 1.1 the
+slice's worst path at SS was ``scan_in[3]`` through three hold buffers to
+``u_alloc.cfg_rdata[7]`` (+6.5 ps, run S13), a path that carries no data
+in that mode.
+
+The scan ports are now constrained from what ``scan_en`` holds in each mode:
+
+- In ``shift`` (``scan_en`` high) they carry the tester's data at its pace,
+  with the budgets in the tables (5,000 ps in the slice, 4,000 ps at the
+  top), set up and held.
+- Outside ``shift`` (``scan_en`` held low in ``func``, and low in every
+  functional cycle of the flow's ``layout`` mode) their setup is cut: no
+  setup check from ``scan_in`` and none to ``scan_out``. Hold stays timed,
+  because a clocked port keeps its hold check, and the delays stay as
+  listed so that the hold budget is the same in every mode.
+
+The cut rests on the equivalence check (``make equiv``), which proves the
+final netlist with ``scan_en`` held low equal to the RTL, from which the
+scan ports are removed. No register and no functional output can then depend
+on ``scan_in``. ``scan_out`` is read by the tester in ``shift`` only.
 
 Slice ports and the band
 ------------------------
@@ -138,8 +164,9 @@ still covers them with margin.
 
 The minimum input delay of 20 ps lies below the fastest clock-to-output of a
 band register (DFFHQNx1 at FF, 31 ps less the early derate). The slice's
-scan ports take the same budgets in ``func`` and 5,000 ps in ``shift``, which
-covers the top's 4,000 ps and the band. ``signoff/ula_slice.toml`` holds
+scan ports take the same budgets with their setup cut in ``func`` (Scan
+ports), and 5,000 ps in ``shift``, which covers the top's 4,000 ps and the
+band. ``signoff/ula_slice.toml`` holds
 these budgets as the slice's own port limits.
 
 Flat timing
@@ -169,6 +196,10 @@ Exceptions
    * - ``scan_en`` at 0 or 1
      - each
      - the mode's scan enable
+   * - ``set_false_path -setup`` from ``scan_in`` and to ``scan_out``
+     - ``func`` (and the flow's ``layout``)
+     - ``scan_en`` is low, so no scan flop selects SI; proved by the
+       equivalence check with ``scan_en`` held low (Scan ports)
    * - ``set_max_delay 904.22 -ignore_clock_latency`` from ``rst_n`` and
        ``presetn``, with the hold check cut
      - both
@@ -184,4 +215,4 @@ The crossing bound is one ``clk`` period in both directions. The receiving
 side reads a held field no earlier than two of its own clock edges after the
 strobe reaches its synchronizer, so a field that settles within one ``clk``
 period is stable when it is read, whatever the skew between field and strobe.
-There are no false paths beyond the hold cuts above.
+There are no false paths beyond the hold cuts and the scan setup cuts above.
