@@ -50,13 +50,13 @@ build/ula_slice/3_place.odb: build/ula_slice/place.sha
 
 build/ula_slice/place.sha: build/ula_slice/2_floorplan.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(SLICE_SETTINGS) build/ula_slice/2_floorplan.odb flow/slice/place.tcl \
-		flow/scan_stitch.tcl flow/clock_gates.tcl
+		flow/scan_stitch.tcl flow/clock_gates.tcl flow/spares.tcl
 
 build/ula_slice/4_cts.odb: build/ula_slice/cts.sha
 	$(SLICE_LAYOUT_ENV) $(SLICE_FAST) $(call layout_step,flow/slice/cts.tcl,build/ula_slice/4_cts.log)
 
 build/ula_slice/cts.sha: build/ula_slice/3_place.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ build/ula_slice/3_place.odb flow/slice/cts.tcl flow/clock_pins.tcl flow/clock_reports.tcl
+	@$(PYTHON) scripts/stamp.py $@ build/ula_slice/3_place.odb flow/slice/cts.tcl flow/clock_pins.tcl flow/clock_reports.tcl flow/spares.tcl
 
 build/ula_slice/5_1_grt.odb: build/ula_slice/grt.sha
 	$(SLICE_LAYOUT_ENV) $(SLICE_FAST) $(call layout_step,flow/slice/groute.tcl,build/ula_slice/5_1_grt.log)
@@ -114,13 +114,13 @@ build/katla_ula/3_place.odb: build/katla_ula/place.sha
 
 build/katla_ula/place.sha: build/katla_ula/2_floorplan.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(TOP_SETTINGS) build/katla_ula/2_floorplan.odb flow/top/place.tcl \
-		flow/scan_stitch.tcl flow/clock_gates.tcl
+		flow/scan_stitch.tcl flow/clock_gates.tcl flow/spares.tcl
 
 build/katla_ula/4_cts.odb: build/katla_ula/cts.sha
 	$(TOP_LAYOUT_ENV) $(TOP_FAST) $(call layout_step,flow/top/cts.tcl,build/katla_ula/4_cts.log)
 
 build/katla_ula/cts.sha: build/katla_ula/3_place.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ build/katla_ula/3_place.odb flow/top/cts.tcl flow/clock_reports.tcl \
+	@$(PYTHON) scripts/stamp.py $@ build/katla_ula/3_place.odb flow/top/cts.tcl flow/clock_reports.tcl flow/spares.tcl \
 		build/ula_slice/clock_latency_slow.txt
 
 build/katla_ula/5_1_grt.odb: build/katla_ula/grt.sha
@@ -157,7 +157,7 @@ build/katla_ula/final.gds: build/katla_ula/6_eco.odb build/ula_slice/final.gds
 SLICE_CHECK_ENV = LEVEL=ula_slice LEF_FILES="$(TECH_LEF) $(KIT_LEFS) $(SRAM_LEFS)"
 TOP_CHECK_ENV = LEVEL=katla_ula LEF_FILES="$(TECH_LEF) $(KIT_LEFS) build/ula_slice/ula_slice.lef"
 
-check-floorplan: build/ula_slice/3_place.odb build/katla_ula/3_place.odb
+check-floorplan: build/ula_slice/3_place.odb build/katla_ula/3_place.odb build/ula_slice/final.gds build/katla_ula/final.gds
 	$(SLICE_CHECK_ENV) STAGE=floorplan DEF_FILE=build/ula_slice/2_floorplan.def \
 		$(PYTHON) scripts/own_check.py floorplan_slice_start -- openroad -exit scripts/check_floorplan.tcl
 	$(SLICE_CHECK_ENV) STAGE=placed DEF_FILE=build/ula_slice/3_place.def \
@@ -166,6 +166,10 @@ check-floorplan: build/ula_slice/3_place.odb build/katla_ula/3_place.odb
 		$(PYTHON) scripts/own_check.py floorplan_top_start -- openroad -exit scripts/check_floorplan.tcl
 	$(TOP_CHECK_ENV) STAGE=placed DEF_FILE=build/katla_ula/3_place.def \
 		$(PYTHON) scripts/own_check.py floorplan_top_placed -- openroad -exit scripts/check_floorplan.tcl
+	$(SLICE_CHECK_ENV) STAGE=final DEF_FILE=build/ula_slice/final.def PLACED_DEF=build/ula_slice/3_place.def \
+		$(PYTHON) scripts/own_check.py floorplan_slice_final -- openroad -exit scripts/check_floorplan.tcl
+	$(TOP_CHECK_ENV) STAGE=final DEF_FILE=build/katla_ula/final.def PLACED_DEF=build/katla_ula/3_place.def \
+		$(PYTHON) scripts/own_check.py floorplan_top_final -- openroad -exit scripts/check_floorplan.tcl
 
 early: build/ula_slice/3_place.odb build/katla_ula/3_place.odb
 	signoff run signoff/ula_slice.toml --early build/ula_slice/3_place.def --out build/signoff/ula_slice_early
@@ -173,8 +177,10 @@ early: build/ula_slice/3_place.odb build/katla_ula/3_place.odb
 
 # The check must refuse a slice floorplan with a bank turned the wrong way,
 # one with a supply via at an SRAM pin edge and one with a clock gate off
-# scan_en, and a top floorplan with a cell beside the keep-out.
-check-floorplan-selftest: build/ula_slice/2_floorplan.odb build/katla_ula/2_floorplan.odb
+# scan_en, a top floorplan with a cell beside the keep-out, and a placed
+# slice with a spare free to move, a spare flop on a chain and no spares in
+# its west.
+check-floorplan-selftest: build/ula_slice/2_floorplan.odb build/katla_ula/2_floorplan.odb build/ula_slice/3_place.odb
 	LEF_FILES="$(TECH_LEF) $(KIT_LEFS) $(SRAM_LEFS)" DEF_FILE=build/ula_slice/2_floorplan.def \
 		BAD_DEF_FILE=build/ula_slice/turned_bank.def openroad -exit tests/cases/floorplan/turn_bank.tcl > build/ula_slice/turned_bank.log 2>&1
 	@if LEVEL=ula_slice STAGE=floorplan DEF_FILE=build/ula_slice/turned_bank.def LEF_FILES="$(TECH_LEF) $(KIT_LEFS) $(SRAM_LEFS)" \
@@ -203,6 +209,15 @@ check-floorplan-selftest: build/ula_slice/2_floorplan.odb build/katla_ula/2_floo
 		echo "check-floorplan-selftest: the cell beside the keep-out passed"; exit 1; fi
 	@grep -q "FAIL no cell in the keep-out or within 27 nm of it" build/katla_ula/cell_at_keepout_check.log
 	@echo "check-floorplan-selftest: the cell beside the keep-out failed, as it must"
+	LEF_FILES="$(TECH_LEF) $(KIT_LEFS) $(SRAM_LEFS)" DEF_FILE=build/ula_slice/3_place.def \
+		BAD_DEF_FILE=build/ula_slice/spare_faults.def openroad -exit tests/cases/floorplan/spare_faults.tcl > build/ula_slice/spare_faults.log 2>&1
+	@if $(SLICE_CHECK_ENV) STAGE=placed DEF_FILE=build/ula_slice/spare_faults.def \
+		openroad -exit scripts/check_floorplan.tcl > build/ula_slice/spare_faults_check.log 2>&1; then \
+		echo "check-floorplan-selftest: the spare faults passed"; exit 1; fi
+	@grep -q "FAIL every spare cell fixed (1 not)" build/ula_slice/spare_faults_check.log
+	@grep -q "FAIL every spare input on its group's tie" build/ula_slice/spare_faults_check.log
+	@grep -q "FAIL every row cell within 30 um of a spare group" build/ula_slice/spare_faults_check.log
+	@echo "check-floorplan-selftest: the spare faults failed, as they must"
 
 # PICTURES
 pictures: build/ula_slice/6_eco.odb build/katla_ula/6_eco.odb

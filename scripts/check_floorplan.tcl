@@ -1,8 +1,8 @@
 # Holds a floorplanned or placed level to its floorplan and scan targets.
-# Usage: LEVEL=ula_slice|katla_ula STAGE=floorplan|placed DEF_FILE=... LEF_FILES=...
-#   openroad -exit scripts/check_floorplan.tcl
-# The starting utilization is judged on the floorplan, the scan chains on
-# the placed design.
+# Usage: LEVEL=ula_slice|katla_ula STAGE=floorplan|placed|final DEF_FILE=... LEF_FILES=...
+#   [PLACED_DEF=...] openroad -exit scripts/check_floorplan.tcl
+# The starting utilization is judged on the floorplan, the scan chains and
+# spares on the placed and final designs.
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
@@ -31,13 +31,18 @@ set core_height [um [$core dy]]
 set core_area [expr {$core_width * $core_height}]
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 set macros {}
+set spares {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
+  } elseif {[string match "spare_*" [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    lappend spares $inst
   } elseif {![string match "FILLER*" [$master getName]] && ![string match "DECAP*" [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
   }
@@ -144,7 +149,7 @@ proc chain_report {} {
   set enable 0
   set flops 0
   foreach inst [$block getInsts] {
-    if {![string match "SDFH*" [[$inst getMaster] getName]]} {
+    if {![string match "SDFH*" [[$inst getMaster] getName]] || [string match "spare_*" [$inst getName]]} {
       continue
     }
     incr flops
@@ -154,6 +159,8 @@ proc chain_report {} {
   }
   set gates 0
   set gates_enabled 0
+  global spares_enabled
+  set spares_enabled 0
   foreach inst [$block getInsts] {
     if {[string match "ICG*" [[$inst getMaster] getName]]} {
       incr gates
@@ -161,6 +168,10 @@ proc chain_report {} {
   }
   foreach iterm [sink_iterms [[$block findBTerm scan_en] getNet]] {
     if {[[$iterm getMTerm] getName] ne "SE"} {
+      continue
+    }
+    if {[string match "spare_*" [[$iterm getInst] getName]]} {
+      incr spares_enabled
       continue
     }
     if {[string match "ICG*" [[[$iterm getInst] getMaster] getName]]} {
@@ -196,7 +207,7 @@ if {$level eq "ula_slice"} {
   if {$stage eq "floorplan"} {
     result [expr {abs($utilization - 62.0) <= 1.0}] [format "starting utilization %.2f%% (target 62%%)" $utilization]
   } else {
-    puts [format "INFO placed utilization %.2f%%" $utilization]
+    puts [format "INFO placed utilization %.2f%% without the spares, which take %.2f um2 more" $utilization $spare_area]
   }
   result [expr {abs($aspect - 1.3) <= 0.03}] [format "outline aspect %.3f (target 1.3)" $aspect]
   set wrong [pins_on * north]
@@ -345,6 +356,190 @@ if {$stage eq "floorplan"} {
   }
 } else {
   result 0 "no scan flop found"
+}
+
+# SPARES
+# Groups come with the placement and keep the same places to the end. Each
+# holds the fixed mix, its inputs on its own tie cell and its outputs open,
+# and every row cell lies within 30 um of a group's centre.
+set spare_mix {
+  SDFHx1_ASAP7_75t_R 2 XOR2x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1
+  OAI22x1_ASAP7_75t_R 1 TIELOx1_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2
+  BUFx4_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1 INVx2_ASAP7_75t_R 1 INVx1_ASAP7_75t_R 1 TIEHIx1_ASAP7_75t_R 1
+}
+if {$stage eq "floorplan"} {
+  result [expr {[llength $spares] == 0}] "no spare cell before placement ([llength $spares] found)"
+} else {
+  set level_cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+      incr level_cells
+    }
+  }
+  array set members {}
+  foreach inst $spares {
+    if {[regexp {^spare_(g[0-9]+)_} [$inst getName] -> group]} {
+      lappend members($group) $inst
+    } else {
+      lappend members(unnamed) $inst
+    }
+  }
+  set groups [array size members]
+  puts [format "INFO spares: %d groups, %d cells, %.2f um2, %.2f%% of the level's %d cells" \
+    $groups [llength $spares] $spare_area [expr {100.0 * [llength $spares] / max(1, $level_cells)}] $level_cells]
+
+  set wrong_mix {}
+  set wrong_ties {}
+  set loose {}
+  set unclocked {}
+  set centres {}
+  foreach group [lsort [array names members]] {
+    array unset mix_found
+    array set mix_found {}
+    set tie_net ""
+    foreach inst $members($group) {
+      set master [[$inst getMaster] getName]
+      incr mix_found($master)
+      if {$master eq "TIELOx1_ASAP7_75t_R"} {
+        set tie_net [[$inst findITerm L] getNet]
+      }
+    }
+    foreach {master count} $spare_mix {
+      if {![info exists mix_found($master)] || $mix_found($master) != $count} {
+        lappend wrong_mix $group
+      }
+    }
+    if {[array size mix_found] != [llength $spare_mix] / 2} {
+      lappend wrong_mix $group
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members($group) {
+      if {[$inst getPlacementStatus] ne "FIRM"} {
+        lappend loose [$inst getName]
+      }
+      set box [$inst getBBox]
+      set sum_x [expr {$sum_x + [expr {[um [$box xMin]] / 2.0 + [um [$box xMax]] / 2.0}]}]
+      set sum_y [expr {$sum_y + [expr {[um [$box yMin]] / 2.0 + [um [$box yMax]] / 2.0}]}]
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {[$mterm getIoType] eq "OUTPUT"} {
+          if {[[$inst getMaster] getName] eq "TIELOx1_ASAP7_75t_R"} {
+            continue
+          }
+          if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend wrong_ties "[$inst getName]/[$mterm getName] drives $net"
+          }
+        } elseif {[$mterm getName] eq "CLK"} {
+          if {$net eq "NULL" || [$net getSigType] ne "CLOCK" && ![string match clk* [$net getName]] && ![string match clock* [$net getName]]} {
+            lappend unclocked [$inst getName]
+          }
+        } elseif {$tie_net eq "" || $tie_net eq "NULL" || $net ne $tie_net} {
+          lappend wrong_ties "[$inst getName]/[$mterm getName]"
+        }
+      }
+    }
+    lappend centres [list [expr {$sum_x / [llength $members($group)]}] [expr {$sum_y / [llength $members($group)]}]]
+  }
+  set wrong_mix [lsort -unique $wrong_mix]
+  result [expr {$groups > 0 && [llength $wrong_mix] == 0}] "every spare group holds the fixed mix ([llength $wrong_mix] of $groups wrong)"
+  result [expr {[llength $loose] == 0}] "every spare cell fixed ([llength $loose] not)"
+  result [expr {[llength $wrong_ties] == 0}] "every spare input on its group's tie and every spare output open, so no spare is on a scan chain ([llength $wrong_ties] wrong)"
+  foreach item [lrange $wrong_ties 0 9] {
+    puts "  $item"
+  }
+  result [expr {[llength $unclocked] == 0 && $spares_enabled == 0}] "spare flops clocked from the tree and off scan_en ([llength $unclocked] unclocked, $spares_enabled on scan_en)"
+
+  # Centres go into 30 um bins, so each cell looks at the nine bins round its own.
+  # Cells inside placement blockages (the slice's SRAM pin channels) are the
+  # bank buses' repeaters and hold buffers and are not counted.
+  set radius 30.0
+  set blockages {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blockages [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+  set in_blockages 0
+  array set bins {}
+  foreach centre $centres {
+    lassign $centre x y
+    lappend bins([expr {int($x / $radius)}],[expr {int($y / $radius)}]) $centre
+  }
+  set far {}
+  set worst 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]] || [string match "spare_*" [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {[um [$box xMin]] / 2.0 + [um [$box xMax]] / 2.0}]
+    set y [expr {[um [$box yMin]] / 2.0 + [um [$box yMax]] / 2.0}]
+    set blocked 0
+    foreach area $blockages {
+      lassign $area x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set blocked 1
+        break
+      }
+    }
+    if {$blocked} {
+      incr in_blockages
+      continue
+    }
+    set nearest 1e9
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key [expr {int($x / $radius) + $dx}],[expr {int($y / $radius) + $dy}]
+        if {![info exists bins($key)]} {
+          continue
+        }
+        foreach centre $bins($key) {
+          set nearest [expr {min($nearest, hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y))}]
+        }
+      }
+    }
+    if {$nearest > $radius} {
+      lappend far [format "%s at %.2f %.2f" [$inst getName] $x $y]
+    } else {
+      set worst [expr {max($worst, $nearest)}]
+    }
+  }
+  result [expr {$groups > 0 && [llength $far] == 0}] [format "every row cell within 30 um of a spare group (%d beyond, farthest within %.1f um, %d in blockages not counted)" [llength $far] $worst $in_blockages]
+  foreach item [lrange $far 0 9] {
+    puts "  $item"
+  }
+
+  # The final layout must hold each spare where the placement put it.
+  if {$stage eq "final"} {
+    set handle [open $::env(PLACED_DEF)]
+    set text [read $handle]
+    close $handle
+    regexp {UNITS DISTANCE MICRONS (\d+)} $text -> def_units
+    set placed {}
+    foreach {line name master status x y orient} [regexp -all -inline {\n\s*- (spare_\S+) (\S+)[^;]*?\+ (FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)} $text] {
+      dict set placed $name [list $master [format %.3f [expr {double($x) / $def_units}]] [format %.3f [expr {double($y) / $def_units}]] $orient]
+    }
+    set orients {R0 N R180 S MY FN MX FS R90 W MXR90 FW R270 E MYR90 FE}
+    set moved {}
+    foreach inst $spares {
+      set name [$inst getName]
+      lassign [$inst getLocation] x y
+      set orient [dict get $orients [$inst getOrient]]
+      set now [list [[$inst getMaster] getName] [format %.3f [um $x]] [format %.3f [um $y]] $orient]
+      if {![dict exists $placed $name] || [dict get $placed $name] ne $now} {
+        lappend moved $name
+      }
+    }
+    set lost [expr {[dict size $placed] - ([llength $spares] - [llength $moved])}]
+    result [expr {[dict size $placed] > 0 && [llength $moved] == 0 && $lost == 0}] \
+      "every spare where the placement put it ([llength $moved] moved or new, $lost lost, [dict size $placed] placed)"
+  }
 }
 
 # ROUTING LAYERS

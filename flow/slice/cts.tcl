@@ -16,6 +16,8 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 40 \
   -max_slew 50
 attach_macro_clocks $detached
+source flow/spares.tcl
+hold_spare_flops
 
 # The port budgets count from the mean clock arrival, which needs the tree.
 set ::clock_tree_built 1

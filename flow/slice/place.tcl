@@ -14,6 +14,11 @@ stitch_chains {clk {0 1 2 3}}
 source flow/clock_gates.tcl
 place_clock_gates
 
+# SPARE CELLS
+# A lattice pitch of 44 um leaves no point further than 25.4 um from a group.
+source flow/spares.tcl
+place_spares [[[ord::get_db_block] findBTerm clk] getNet] 44 28 0.25
+
 # REPAIR
 estimate_parasitics -placement
 buffer_ports

@@ -65,6 +65,8 @@ clock_tree_synthesis \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 40 \
   -max_slew 50
+source flow/spares.tcl
+hold_spare_flops
 read_sdc $::env(SDC_FILE)
 if {[get_full_name [get_property [get_clocks clk] sources]] ne "clk"} {
   error "clock tree: clk is not defined on its port again after the tree"

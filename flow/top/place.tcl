@@ -14,6 +14,12 @@ stitch_chains {clk {24 25 26} pclk {27}}
 source flow/clock_gates.tcl
 place_clock_gates
 
+# SPARE CELLS
+# A lattice pitch of 48 um leaves no point further than 27.7 um from a group.
+# The band's logic is sparse throughout, so a tenth of the holes get a group.
+source flow/spares.tcl
+place_spares [[[ord::get_db_block] findBTerm clk] getNet] 48 28 0.1
+
 # REPAIR
 estimate_parasitics -placement
 buffer_ports
