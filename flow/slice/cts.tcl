@@ -9,7 +9,13 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 
 # CLOCK TREE
 set detached [detach_macro_clocks]
+# The tree builder's default skew limit is a tenth of the period. With the
+# clock gates of release 1.1 it let the free port registers sit up to 38 ps
+# ahead of the mean clock at SS and 28 ps behind it at FF, which the port
+# budgets, counted from the mean, paid twice: in setup, and in hold buffers on
+# the same input paths.
 clock_tree_synthesis \
+  -max_skew 25 \
   -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -root_buf BUFx16f_ASAP7_75t_R \
   -sink_clustering_size 24 \
