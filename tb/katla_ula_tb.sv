@@ -5,6 +5,11 @@ module katla_ula_tb;
   localparam int SLICES = 6;
   localparam int APB_WAIT_LIMIT = 400;
   localparam int LATE_WORDS = 24;            // at most 3.2 us of window writes, against 3.9 us for a slot
+  localparam int SKID_SET = 6;               // dmrs_image, for slice 1 after the core reset
+  localparam int STORE_SET = 7;              // scale_extremes, for slice 2 after the core reset
+  localparam int TWIN = -2;                  // expected set of a report kept for comparison
+  localparam int TWIN_USER = 50;             // QPSK on resource block 50 of symbol 13
+  localparam int TWIN_WORD = 17 * 13 + 16;   // map word of that block
   localparam logic [31:0] ID_VALUE = 32'h4B554C41;
 
   // Register offsets inside a slice's block
@@ -586,6 +591,9 @@ module katla_ula_tb;
   int expect_head [SLICES];
   int expect_tail [SLICES];
   int packets_done [SLICES];
+  logic [63:0] twin_beats [SLICES][128];
+  int twin_count [SLICES];
+  longint stall_cycles [SLICES];
   int packet_order [$];
   longint header_edge [SLICES][RECORD_DEPTH];
   int headers [SLICES];
@@ -654,6 +662,9 @@ module katla_ula_tb;
         error($sformatf("slice %0d (%s) slot %0d beat %0d is %h, expected %h", packet_slice, set_name[packet_set],
                         packet_header[47:32], packet_beat, data, expected));
       end
+    end else if (packet_set == TWIN && packet_beat <= 128) begin
+      twin_beats[packet_slice][packet_beat - 1] = data;
+      twin_count[packet_slice]++;
     end
 
     if (last != (packet_beat == packet_length - 1)) begin
@@ -992,7 +1003,9 @@ module katla_ula_tb;
   // analyzes the first, and on slices 1 and 4 a third slot behind it is dropped. The second slots of five slices
   // are analyzed beside the first of slice 2, with the reports held until every slice has results; then a core
   // reset cuts the last report, twenty users long, where slice 0's next report of ten users exactly fills its
-  // count, and the jobs, the APB resets and the kept memories are checked around it.
+  // count, and the jobs, the APB resets and the kept memories are checked around it. Last, slices 1 and 2 take
+  // datasets whose reports resolve single bits of the skid buffer and the bin store, and slices 4 and 2 analyze
+  // one slot in lockstep.
   task automatic run_workload();
     string names [SLICES];
     int order [SLICES];
@@ -1019,6 +1032,8 @@ module katla_ula_tb;
     for (int index = 0; index < SLICES; index++) begin
       load_dataset(index, names[index]);
     end
+    load_dataset(SKID_SET, "dmrs_image");
+    load_dataset(STORE_SET, "scale_extremes");
     cut_at = 2 * (set_users[1] - set_users[0]);
     reset_both();
     check_after_reset();
@@ -1190,6 +1205,14 @@ module katla_ula_tb;
     wait_stream_idle(2, 20000);
     expect_registers(2, 32'h0000_0002, 32'hFFFF_001F, 32'h0000_0000, 32'h0000_FFFF, 32'h0, 32'h0,
                      "slice 2 after core reset");
+
+    // Slice 1 has nothing more to report, so it takes dmrs_image while slice 0 analyzes. Its first slot is
+    // followed by a second, whose first two beats wait through the first analysis, beat 0 in the output register
+    // and beat 1 in the skid entry, and are then analyzed. Their bins belong to a QPSK user of only 168 bins,
+    // where a low bit still moves the rms EVM. The workload's datasets round such a bit away.
+    start_late_slot(1, SKID_SET, 0, 1'b0, 1'b1);
+
+    // The report after the cut, as the host read it
     wait_packets(0, 3, 40000, "report after the cut");
     check_merge(1, 0, header(1, 0, 0, 1, set_users[1], int'(drops[1])), header(0, 0, 0, 0, set_users[0], 0), cut_at);
     expect_word(0, 1, EQUALIZER_BASE + 3, set_corr[0][EQUALIZER_BASE + 3], "equalizer word after a refused write");
@@ -1276,6 +1299,32 @@ module katla_ula_tb;
                      "slice 4 after APB reset");
     expect_registers(0, 32'h0000_0001, 32'h0000_001F, 32'h0000_0001, 32'h0000_FFFF, 32'h0, 32'h0,
                      "slice 0 capturing through the APB reset");
+
+    // STORE BITS
+    // Slice 2 analyzes a scale_extremes slot, since its own dataset leaves low bits of its bin store
+    // unresolved. That dataset has noise alone on single resource blocks, mapped as 256QAM, whose figures
+    // follow every bin. Job 9 is still armed and would release the slot, and the tag error is still unreported.
+    start_late_slot(2, STORE_SET, 2, 1'b1, 1'b0);
+
+    // LOCKSTEP SLICES
+    // Slices 4 and 2 then hold the same memories, and each analyzes the same slot with one more user mapped on
+    // block 50 of symbol 13, so that the two lanes end every pass on different users. No dataset does that, and
+    // none gives the results, but two slices must stall their streams for exactly as many cycles and report the
+    // same users. Slice 4 first releases the slot that it holds.
+    start_twin_slot(4, 1);
+
+    // Slice 1's second slot, behind the skid beats
+    wait_packets(1, 2, 40000, "first slot of slice 1 after the core reset");
+    write_user_words(1, SKID_SET);
+    expect_packet(1, header(1, 0, 0, 1, set_users[SKID_SET], 0), SKID_SET);
+    arm_job(1, 1);
+
+    wait_packets(2, 3, 40000, "scale_extremes slot");
+    start_twin_slot(2, 3);
+    wait_packets(1, 3, 40000, "slot behind the skid beats");
+    wait_packets(4, 4, 40000, "slot with the extra user");
+    wait_packets(2, 4, 40000, "slot with the extra user");
+    check_twins(4, 2);
     expect_reports_done("workload");
 
     // Header arrival bounds the time to done from above, by the collector's few cycles
@@ -1294,6 +1343,100 @@ module katla_ula_tb;
     $display("FIGURE analysis_cycles %0d", worst);
     $display("FIGURE power_from_ns %0.0f", power_from);
     $display("FIGURE power_to_ns %0.0f", power_to);
+  endtask
+
+  // A whole dataset and a job for its first slot, with a second slot behind it where asked. The last words
+  // are written while the first slot streams in, as in the workload's first slot.
+  task automatic start_late_slot(input int slice, input int set, input int slot, input bit tag_error,
+                                 input bit second);
+    window_list_t words;
+    int ends;
+    words = slice_words(set, 1'b1);
+    write_words(slice, words, 0, words.size() - LATE_WORDS);
+    arm_job(slice, slot);
+    expect_packet(slice, header(slice, tag_error, 0, slot, set_users[set], 0), set);
+    wait_stream_idle(slice, 100);
+    ends = slot_ends[slice];
+    if (second) begin
+      fork
+        automatic int watched = slice;
+        automatic longint slot_end = stream_accepted[slice] + SLOT_BEATS;
+        watch_stall(watched, slot_end);
+      join_none
+    end
+    queue_good_slot(slice, set, 1'b0);
+    if (second) begin
+      queue_pause(slice, 3000);
+      queue_good_slot(slice, set, 1'b0);
+    end
+    write_words(slice, words, words.size() - LATE_WORDS, words.size());
+    if (slot_ends[slice] != ends) begin
+      error($sformatf("the %s slot of slice %0d ended before its memories were loaded", set_name[set], slice));
+    end
+  endtask
+
+  // The extra user's map entry and zero corrections, the starting corrections, and a job for the next slot,
+  // which then streams in with a few beats behind it.
+  task automatic start_twin_slot(input int slice, input int slot);
+    logic [31:0] word;
+    word = set_map[STORE_SET][TWIN_WORD];
+    word[29:20] = {1'b0, 3'd1, 6'(TWIN_USER)};
+    window_write(slice, 0, TWIN_WORD, {32'($urandom), word}, 1'b0, "map word of the extra user");
+    window_write(slice, 1, TWIN_USER, 64'h0, 1'b0, "rotation word of the extra user");
+    window_write(slice, 1, IMAGE_BASE + TWIN_USER, 64'h0, 1'b0, "image word of the extra user");
+    write_user_words(slice, STORE_SET);
+    arm_job(slice, slot);
+    wait_status(slice, 32'h0000_0010, 32'h0000_001F, 20, "job armed with no slot held");
+    expect_packet(slice, header(slice, 0, 0, slot, set_users[STORE_SET] + 1, 0), TWIN);
+    wait_stream_idle(slice, 100);
+    fork
+      automatic int watched = slice;
+      automatic longint slot_end = stream_accepted[slice] + SLOT_BEATS;
+      watch_stall(watched, slot_end);
+    join_none
+    queue_good_slot(slice, STORE_SET, 1'b0);
+    queue_pause(slice, 3000);
+    queue_partial_slot(slice, STORE_SET, 3, -1);
+  endtask
+
+  task automatic check_twins(input int first, input int second);
+    if (stall_cycles[first] != stall_cycles[second]) begin
+      error($sformatf("the same slot stalled stream %0d for %0d cycles and stream %0d for %0d", first,
+                      stall_cycles[first], second, stall_cycles[second]));
+    end
+    if (twin_count[first] != 2 * (set_users[STORE_SET] + 1) || twin_count[second] != twin_count[first]) begin
+      error($sformatf("slices %0d and %0d reported %0d and %0d user beats for the same slot, expected %0d", first,
+                      second, twin_count[first], twin_count[second], 2 * (set_users[STORE_SET] + 1)));
+    end else begin
+      for (int beat = 0; beat < twin_count[first]; beat++) begin
+        if (twin_beats[first][beat] != twin_beats[second][beat]) begin
+          error($sformatf("user beat %0d of the same slot is %h from slice %0d and %h from slice %0d", beat + 1,
+                          twin_beats[first][beat], first, twin_beats[second][beat], second));
+        end
+      end
+    end
+  endtask
+
+  // Exactly two beats past the slot are taken once its analysis stops the stream, and both wait in the skid
+  // buffer with bin_ready low. The stall runs from the slot's last beat to the next beat taken after those two.
+  task automatic watch_stall(input int slice, input longint slot_end);
+    longint end_edge;
+    while (stream_accepted[slice] < slot_end) begin
+      @(negedge clk);
+    end
+    end_edge = clk_edges;
+    while (stream_accepted[slice] < slot_end + 2 && clk_edges - end_edge < 40000) begin
+      @(negedge clk);
+    end
+    repeat (500) @(negedge clk);
+    if (stream_accepted[slice] != slot_end + 2 || bin_ready[slice]) begin
+      error($sformatf("stream %0d took %0d beats past its slot, with bin_ready %0d, where two wait in the skid buffer",
+                      slice, stream_accepted[slice] - slot_end, bin_ready[slice]));
+    end
+    while (stream_accepted[slice] < slot_end + 3) begin
+      @(negedge clk);
+    end
+    stall_cycles[slice] = clk_edges - end_edge;
   endtask
 
   // A core reset while every slice analyzes with two beats of its next slot in the skid buffer. The memories
@@ -1397,6 +1540,8 @@ module katla_ula_tb;
       stream_accepted[slice] = 0;
       stream_stalls[slice] = 0;
       packets_done[slice] = 0;
+      twin_count[slice] = 0;
+      stall_cycles[slice] = 0;
     end
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
