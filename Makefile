@@ -13,7 +13,7 @@ include tools/lockstep.mk
 -include scripts/power.mk
 -include flow/views.mk
 
-.PHONY: kit synth-slice synth-top check-kit check-kit-selftest model-test bench test signoff FORCE
+.PHONY: kit synth-slice synth-top check-kit check-kit-selftest model-test bench bench-slice bench-top test signoff FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := test
 
@@ -91,9 +91,15 @@ build/katla_ula/synth.sha: build/kit/approved_cells.txt build/ula_slice/ula_slic
 	@$(PYTHON) scripts/stamp.py $@ $(SYNTH_SETTINGS) constraints/katla_ula.sdc $(TOP_RTL) $(SLICE_VIEWS)
 
 # SIGN-OFF
-bench:
-	signoff run signoff/ula_slice.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ula_slice_bench
-	signoff run signoff/katla_ula.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/katla_ula_bench
+# The benches need no layout, so under make -j they run beside the flow.
+# Their thread counts leave the layout stages their eight.
+bench: bench-slice bench-top
+
+bench-slice:
+	signoff run signoff/ula_slice.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ula_slice_bench
+
+bench-top:
+	signoff run signoff/katla_ula.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/katla_ula_bench
 
 # Whole sign-off: both levels to GDS, the project's own checks, the hand-off
 # views, then the sign-off command on the slice and on the top, which needs
