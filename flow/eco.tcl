@@ -70,7 +70,9 @@ repair_design -slew_margin 10 -cap_margin 10
 # Hold repair keeps 25 ps of setup on the paths it pads. Left free, it put
 # 1,761 buffers on the slice's shift and port paths, many where a port's
 # hold-short input joins a setup-critical one, and took setup from +22 to +1.5 ps.
-repair_timing -hold -hold_margin 12 -setup_margin 25 -hold_missed_only
+# It aims at 15 ps of hold, because sign-off read the slice's shift paths
+# 2.5 ps below the 12 ps that this stage had left (run S15).
+repair_timing -hold -hold_margin 15 -setup_margin 25 -hold_missed_only
 repair_timing -setup -setup_margin 20 -repair_tns 100 -few_cells
 foreach inst $held {
   $inst setPlacementStatus PLACED
