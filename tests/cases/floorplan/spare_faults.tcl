@@ -9,10 +9,10 @@ read_def $::env(DEF_FILE)
 set block [ord::get_db_block]
 
 # FREE SPARE
-[$block findInst spare_g010_nand2_0] setPlacementStatus PLACED
+[$block findInst spare_g001_nand2_0] setPlacementStatus PLACED
 
 # SPARE ON A CHAIN
-set flop [$block findInst spare_g011_sdfh_0]
+set flop [$block findInst spare_g002_sdfh_0]
 set scan_input [$flop findITerm SI]
 $scan_input disconnect
 $scan_input connect [[$block findBTerm {scan_in[0]}] getNet]
