@@ -27,7 +27,7 @@ SLICE_CHANNEL := 10
 TOP_DENSITY := 0.60
 TOP_SETTINGS := --text "channel $(SLICE_CHANNEL) density $(TOP_DENSITY)"
 
-.PHONY: layout-slice route-slice layout-top route-top check-route views-slice check-floorplan check-floorplan-selftest check-kit-placed early pictures
+.PHONY: layout-slice route-slice layout-top route-top check-route views-slice check-floorplan check-floorplan-selftest check-kit-placed early pictures spares-report
 
 layout-slice: build/ula_slice/3_place.odb
 route-slice: build/ula_slice/final.gds
@@ -218,6 +218,18 @@ check-floorplan-selftest: build/ula_slice/2_floorplan.odb build/katla_ula/2_floo
 	@grep -q "FAIL every spare input on its group's tie" build/ula_slice/spare_faults_check.log
 	@grep -q "FAIL every row cell within 30 um of a spare group" build/ula_slice/spare_faults_check.log
 	@echo "check-floorplan-selftest: the spare faults failed, as they must"
+
+# SPARES
+# The spares of each level by type and place, with the nearest unused spare
+# of a type to a point for each query triple (type x y, in um).
+SLICE_SPARE_QUERY ?= nand2 120.0 100.0 sdfh 30.0 150.0
+TOP_SPARE_QUERY ?= nand2 400.0 260.0 sdfh 700.0 300.0
+spares-report: build/ula_slice/6_eco.odb build/katla_ula/6_eco.odb
+	SPARE_DB=build/ula_slice/6_eco.odb SPARE_QUERY="$(SLICE_SPARE_QUERY)" \
+		$(call layout_step,flow/spare_query.tcl,build/ula_slice/spares.txt)
+	SPARE_DB=build/katla_ula/6_eco.odb SPARE_QUERY="$(TOP_SPARE_QUERY)" \
+		$(call layout_step,flow/spare_query.tcl,build/katla_ula/spares.txt)
+	@grep -h -E "^spare groups|^nearest" build/ula_slice/spares.txt build/katla_ula/spares.txt
 
 # PICTURES
 pictures: build/ula_slice/6_eco.odb build/katla_ula/6_eco.odb

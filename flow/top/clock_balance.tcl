@@ -165,7 +165,7 @@ proc delay_step {} {
 }
 
 # Fine trim: the top's delay buffers are turned to LVT while the earliest
-# slice gains by it, then a late slice is brought forward by turning the
+# slice gains by it and no slice passes the target, then a late slice is brought forward by turning the
 # buffers of its branch to LVT, one at a time from the slice end, while
 # that helps.
 proc trim_branches {offsets} {
@@ -181,8 +181,11 @@ proc trim_branches {offsets} {
       continue
     }
     replace_cell $cell [regsub {_R$} $master _L]
+    # A swap that takes the latest slice past the target is undone too: in
+    # T13 one took u_slice5 from +6.1 to +12.2 ps while u_slice2 gained 6.
     set trimmed [slice_offsets]
-    if {[tcl::mathfunc::min {*}[dict values $trimmed]] > $::balance_target / 2} {
+    if {[tcl::mathfunc::min {*}[dict values $trimmed]] > $::balance_target / 2 ||
+        [tcl::mathfunc::max {*}[dict values $trimmed]] > $::balance_target} {
       replace_cell $cell $master
       break
     }
