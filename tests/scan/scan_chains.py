@@ -73,7 +73,9 @@ def successors(net, inversions):
 
 
 # CHAINS
-flop_total = sum(1 for master, _ in instances.values() if kind(master) == "flop")
+# Spare flops stay off the chains, so they are counted apart.
+spares = {name for name, (master, _) in instances.items() if kind(master) == "flop" and name.startswith("spare_")}
+flop_total = sum(1 for master, _ in instances.values() if kind(master) == "flop") - len(spares)
 visited = set()
 lines = []
 failures = 0
@@ -111,9 +113,11 @@ for chain in range(arguments.chains):
     lines.append(f"+scan_length_{chain}={flops}")
     lines.append(f"+scan_inversion_{chain}={inversion}")
 
-unchained = flop_total - len(visited)
-print(f"scan chains: {flop_total} scan flops, {unchained} on no chain", file=sys.stderr)
-if failures or unchained:
+chained_spares = len(spares & visited)
+unchained = flop_total - len(visited - spares)
+print(f"scan chains: {flop_total} scan flops, {unchained} on no chain; "
+      f"{len(spares)} spare flops, {chained_spares} on a chain", file=sys.stderr)
+if failures or unchained or chained_spares:
     sys.exit(1)
 with open(arguments.out, "w") as handle:
     handle.write("\n".join(lines) + "\n")
