@@ -81,14 +81,23 @@ scan-shift: $(SIM_BUILD)/ula_slice/chains.args $(SIM_BUILD)/ula_slice/obj/scan_s
 	$(PYTHON) scripts/own_check.py scan_shift_top -- $(SIM_TIMEOUT) $(SIM_BUILD)/katla_ula/obj/scan_shift \
 		$(SHIFT_RUN) $$(cat $(SIM_BUILD)/katla_ula/chains.args)
 
-# The bench must fail on a slice netlist whose first SI pin in the file is
-# tied to 0, and name exactly one chain. It must also fail on a copy whose
-# first clock gate in the file has SE tied to 0, as if scan_en did not reach
-# it, and name exactly that gate.
+# The chain trace must fail on a slice netlist whose first flop in the file
+# is renamed as a spare, which puts a spare on a chain. The bench must fail
+# on a slice netlist whose first SI pin in the file is tied to 0, and name
+# exactly one chain. It must also fail on a copy whose first clock gate in
+# the file has SE tied to 0, as if scan_en did not reach it, and name exactly
+# that gate.
 BROKEN_CHAIN := $(SIM_BUILD)/broken_chain
 CUT_GATE := $(SIM_BUILD)/cut_scan_enable
+SPARE_ON_CHAIN := $(SIM_BUILD)/spare_on_chain
 
 scan-shift-selftest: $(SIM_BUILD)/ula_slice/3_place.v $(SIM_BUILD)/ula_slice/chains.args $(CELL_COPIES)
+	@mkdir -p $(SPARE_ON_CHAIN)
+	sed '0,/^\(\s*SDFH[^ ]* \)\\[^ ]*/s//\1spare_on_chain/' $< > $(SPARE_ON_CHAIN)/3_place.v
+	@if $(PYTHON) tests/scan/scan_chains.py $(SPARE_ON_CHAIN)/3_place.v --chains 4 --out $(SPARE_ON_CHAIN)/chains.args \
+		> $(SPARE_ON_CHAIN)/trace.log 2>&1; then \
+		cat $(SPARE_ON_CHAIN)/trace.log; echo "scan-shift-selftest: the spare flop on a chain passed"; exit 1; fi
+	@grep "spare flops, 1 on a chain" $(SPARE_ON_CHAIN)/trace.log
 	@mkdir -p $(BROKEN_CHAIN)
 	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $< > $(BROKEN_CHAIN)/3_place.v
 	$(call gate_copy,$(BROKEN_CHAIN)/3_place.v,$(BROKEN_CHAIN),)
