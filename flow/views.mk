@@ -96,13 +96,13 @@ $(TOP_VIEWS_DIR)/katla_ula_%.sdc: $(TOP_VIEWS_DIR)/katla_ula_slow.lib flow/views
 # DEF, and the GDS through the merge's reader. Scan enable is held by case
 # analysis in the views' mode, and the ignored tag bits, APB protection and
 # byte address bits are unread, so these have no arcs. The resets' hold
-# check is cut.
+# check is cut, and so is the scan inputs' setup in mode func.
 SLICE_VIEW_CHECK = CELL=ula_slice TECH_LEF=$(TECH_LEF) LEF_FILES="$(KIT_LEFS) $(SRAM_LEFS)" \
 	DEF_FILE=build/ula_slice/final.def VIEW_LIBS="$(VIEW_CORNERS:%=$(SLICE_VIEWS_DIR)/ula_slice_%.lib)" \
-	NO_ARCS="scan_en bin_tag[13] bin_tag[14] bin_tag[15]"
+	NO_ARCS="scan_en bin_tag[13] bin_tag[14] bin_tag[15]" HOLD_ONLY="scan_in*"
 TOP_VIEW_CHECK = CELL=katla_ula TECH_LEF=$(TECH_LEF) LEF_FILES="$(KIT_LEFS) $(SLICE_VIEWS_DIR)/ula_slice.lef" \
 	DEF_FILE=build/katla_ula/final.def VIEW_LIBS="$(VIEW_CORNERS:%=$(TOP_VIEWS_DIR)/katla_ula_%.lib)" KEEPOUT=1 \
-	NO_ARCS="scan_en apb_pprot* apb_paddr[0] apb_paddr[1]" SETUP_ONLY="rst_n presetn"
+	NO_ARCS="scan_en apb_pprot* apb_paddr[0] apb_paddr[1]" SETUP_ONLY="rst_n presetn" HOLD_ONLY="scan_in*"
 
 # The netlists, SPEFs and mode SDCs are read back and timed at the slow corner.
 NETLIST_CHECK = openroad -threads $(LAYOUT_THREADS) -no_splash -exit scripts/check_netlist_views.tcl

@@ -122,9 +122,11 @@ if {[info exists ::env(KEEPOUT)] && $::env(KEEPOUT)} {
 # TIMING VIEWS
 # Every input but the clocks and the listed ports has setup and hold arcs,
 # and every output an arc from a clock. Inputs whose hold check the SDC cuts
-# need a setup arc only.
+# need a setup arc only, and those whose setup it cuts in the views' mode
+# (the scan inputs) a hold arc only.
 set no_arcs $::env(NO_ARCS)
 set setup_only [expr {[info exists ::env(SETUP_ONLY)] ? $::env(SETUP_ONLY) : {}}]
+set hold_only [expr {[info exists ::env(HOLD_ONLY)] ? $::env(HOLD_ONLY) : {}}]
 foreach path $::env(VIEW_LIBS) {
   set before {}
   set libraries [sta::liberty_library_iterator]
@@ -176,9 +178,19 @@ foreach path $::env(VIEW_LIBS) {
       }
     }
     set have [expr {[dict exists $roles $name] ? [dict get $roles $name] : {}}]
+    set hold_listed 0
+    foreach pattern $hold_only {
+      if {[string match $pattern $name]} {
+        set hold_listed 1
+      }
+    }
     if {$name in $setup_only} {
       if {"setup" ni $have} {
         fail "$path: input $name has no setup arc ($have)"
+      }
+    } elseif {$direction eq "input" && $hold_listed} {
+      if {"hold" ni $have} {
+        fail "$path: input $name has no hold arc ($have)"
       }
     } elseif {$direction eq "input" && !$listed && !("setup" in $have && "hold" in $have)} {
       fail "$path: input $name has no setup and hold arcs ($have)"
