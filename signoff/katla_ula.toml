@@ -93,6 +93,13 @@ scheme = "qualified"
 from = ["u_bridge.ack_error", "u_bridge.ack_rdata"]
 reason = "answer fields, loaded before the acknowledge rises and held while it is high; pclk reads them after the synchronized acknowledge"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan data, whose setup the constraints cut outside shift: in func scan_en is held low, so every scan flop in the slices selects D and no register takes scan_in; the slice's own run finds no crossing from its scan_in there"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
