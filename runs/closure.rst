@@ -222,6 +222,58 @@ windows in the slice and 848 in the top, Release bars below) is the only
 other sample. The SRAMs have typical timing views only, so every path through
 them, the power and the IR drop rest on estimates.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.1 left top mutants 13, 17, 91, 92, 97, 101 and 102 of its draw
+alive, 92 unexamined. The top bench now checks more. After the core reset
+slice 1 takes two slots back to back, so that beats of the second wait in
+the skid buffer through the first analysis, and its report is checked
+against the model; slice 2 analyzes ``scale_extremes``, whose report depends
+on bin-store bit 83; and slices 4 and 2 hold the same memories plus one
+user, so that their lanes end each pass on different users, and must stall
+and report alike. The sign-off command's mutant check then caught 28 of 30
+and 16 of 20 (26 and 15 before), with the bench's runs at 27.5 s against
+21.8 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top mutant (1.1 draw)
+     - Change
+     - Outcome
+   * - 13
+     - ``u_skid1.skid_data[35]`` stuck at 1
+     - caught by the back-to-back slots on slice 1, on a one-LSB change in one user's EVM code
+   * - 17
+     - ``u_slice2.u_bin_store.write_data[83]`` stuck at 0
+     - caught by ``scale_extremes`` on slice 2, which changes five report beats
+   * - 102
+     - the sums queue's choice of a free entry among entries 1 to 3 inverted
+     - caught by the lockstep slices: slice 4 took 22,130 cycles against 22,120
+   * - 0
+     - ``u_slice0.u_ctrl.recip_step`` stuck at 0 when the last pass completes
+     - survives: it is already 0 there, cleared at the previous solver done
+   * - 2
+     - lane 0 ``mirror_entry_next`` reset value, bit 5 inverted (``u_slice3``)
+     - survives: the reset value is replaced by a fetched map entry before any bin uses it
+   * - 91
+     - ``u_slice3.u_report.builder_active``: ``!rst_n`` stuck at 1, so the builder's gate is always open
+     - survives: while the true enable is low every register behind the gate would load its own value (the builder idle, no report requested, its pulses low)
+   * - 92
+     - ``u_slice5.u_corr_store.rep_active``: ``!lane_active`` stuck at 1
+     - survives: ``rep_active`` feeds only the memory enable ``lane_active || sol_active || cfg_active || rep_active``, which is 1 whenever the mutant differs
+   * - 97
+     - ``u_slice4.u_ctrl`` window data gate opened by ``rst_n`` instead of ``!rst_n``
+     - survives: ``cfg_rdata`` is sampled only with ``cfg_done``, and the extra loads are of the same value
+   * - 101
+     - ``u_slice5`` lane 0 ``bin_symbol`` bit 0 stuck at 0
+     - survives: with two lanes, lane 0's ``bin_symbol`` starts at 0 and only holds or adds 2, so bit 0 is always 0
+
+The six survivors are argued from the RTL and were not proved formally.
+The kill of 13 is narrow, and slices 3 and 5 still analyze only datasets that
+round away some low bin bits.
+
 Release bars
 ------------
 

@@ -286,6 +286,61 @@ router's count at its end. Cell area leaves out taps, fill and decap.
      - 0
      - 2,309 of its own
      - gating.rst
+   * - S14
+     - ``ula_slice``
+     - work tree before 43b2d2f (spares in the SRAM pin channels, no skew bound)
+     - ECO
+     - -27.7 (ECO stage)
+     - -41.8
+     - +11.9 (ECO stage)
+     - not read
+     - 0
+     - not read
+     - spares.rst
+   * - S15
+     - ``ula_slice``
+     - d8ddb90
+     - ECO, sign-off timing groups only
+     - +22.4 (ECO stage); +27.2 (sign-off, SS)
+     - 0
+     - +9.5 (sign-off, FF)
+     - 1
+     - 0
+     - not read
+     - margin.rst
+   * - S16
+     - ``ula_slice``
+     - b421a25
+     - ECO, whole sign-off (PASS, recorded)
+     - +22.4 (ECO stage); +27.3 (sign-off, SS)
+     - 0
+     - +12.0 (sign-off, FF)
+     - 1
+     - 0
+     - 14,674
+     - margin.rst, spares.rst
+   * - T12
+     - ``katla_ula``
+     - b421a25, slice S16
+     - detailed routing, stopped by the slice clock balance (12.2 ps)
+     - not read
+     - not read
+     - not read
+     - 12
+     - not read
+     - not read
+     - spares.rst
+   * - T13
+     - ``katla_ula``
+     - 72948d4, slice S16
+     - ECO, whole sign-off
+     - +43.7 (ECO stage); +46.0 (sign-off, SS)
+     - 0
+     - +14.0 (sign-off, FF)
+     - 12
+     - 0
+     - 2,653 of its own
+     - spares.rst
 
 The release commit 094d209 was built again from a clean clone with an empty
 build folder by ``make signoff SIGNOFF_FLAGS=--release``. It gave the same
