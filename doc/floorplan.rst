@@ -164,6 +164,127 @@ dropped 2.57% on VDD and 2.04% on VSS (run T5). At a 6 um pitch each pad
 covers two or three straps of its rail, and the drop is 1.33% on VDD and
 1.27% on VSS (run T6).
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a logic fix
+after tape-out needs new metal masks only. Spares are placed in groups, each
+the same fixed mix of RVT cells at x1 drive or above, chosen for the changes
+a block like this sees late: an inverted or gated term, one more AND or OR
+term, a changed mux select, one more flag or counter bit.
+
+.. list-table:: One spare group (16 cells, 2.04 um2)
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Serves
+   * - ``INVx1``, ``INVx2``
+     - 1 each
+     - an inverted term or select, at two drives
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - a repaired slew or a new branch, at two drives
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - a gated term, an added AND or OR term
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a two-term condition in one cell
+   * - ``AO22x1``
+     - 1
+     - a mux: the approved list has no mux cell, and AO22 with the
+       group's inverter on the select makes one
+   * - ``XOR2x1``
+     - 1
+     - a compare, a parity or a counter bit's toggle
+   * - ``SDFHx1``
+     - 2
+     - a flag or a counter bit, in the design's own scan flop
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the group's tie, and a spare constant
+
+Every input of a group is tied by wire to the group's own TIELO, so a metal
+change takes one input off the tie and leaves the others tied. Outputs are
+open. The flops' D, SI and SE are tied too, and they are on no scan chain,
+so chain lengths are those of the logic alone. The flops' clock pins hang on
+leaves of the clock tree rather than on a tie:
+
+- A metal change that uses a spare flop then touches its data pins only. A
+  clock pin added to a balanced leaf in metal alone would change that leaf's
+  load and skew with no means to balance it again.
+- The tree builder balances them with every other register, so they add no
+  skew, and they come out of reset known (D is tied low), which the
+  four-state reset check needs.
+- The cost is the clock pin power of two flops a group, 0.10 mW for the
+  slice's 86 spare flops at TT (OpenSTA's power report on run S15).
+
+Groups are placed by ``flow/spares.tcl`` after global placement, before
+anything is legalized, and stay fixed from then on:
+
+- A triangular lattice is laid over the level's rows. Each point moves to the
+  nearest three abutting rows with room for the group, clear of macros with
+  their 2 um halo, fixed cells and placement blockages, or is dropped where
+  it falls on a macro. A lattice of pitch ``p`` leaves no point further than
+  ``p / sqrt(3)`` from a lattice point.
+- Row space that is still more than 28 um from every group centre gets a
+  group of its own, set in the middle of the uncovered points it is to cover.
+  The 2 um below the rule's 30 um are for the cells' own extent.
+- Where the placed logic is densest, a share of the lattice's holes (the
+  centres of its triangles) gets a group each, which halves the spacing
+  there. In the slice these are the lanes with their accumulators, the
+  solver and the report path; at the top the band's logic.
+- The slice's SRAM pin channels are soft blockages kept for the bank buses'
+  repeaters and hold buffers, and take no group. A first run with groups in
+  them (S14) pushed those repeaters apart, and the bank read path missed
+  setup by 17.5 ps. Their rows are left out of the cover, and so are the
+  cells in them.
+
+Every spare is placed FIRM, so legalization, repair and the ECO never move
+it, and is held with dont_touch against removal and sizing. The flops stay
+free until the clock tree is built, because the tree builder takes no sink
+that it cannot touch, and are held right after it. The floorplan check holds
+the mix, the ties, the clocks, the fixed status and the 30 um cover on the
+placed and the final layouts, and on the final one that no spare has moved.
+
+.. list-table:: Spares by level
+   :header-rows: 1
+
+   * - Level
+     - Lattice pitch
+     - Dense holes
+     - Groups
+     - Cells
+     - Area (um2)
+     - Share of the level's cells
+   * - ``ula_slice``
+     - 44 um
+     - a quarter
+     - 43
+     - 688
+     - 87.8
+     - 0.69% of 99,242
+   * - ``katla_ula``
+     - 48 um
+     - a tenth
+     - 78
+     - 1,248
+     - 159.2
+     - 5.97% of 20,902
+
+In the slice the spares are well inside the aim of 0.5 to 2% of the level's
+cells. At the top the 30 um rule sets the count instead. The band is 780 um
+long and 127 um high, and its 17,500 cells are spread along all of it at 2.4%
+of the row area, so cover within 28 um takes at least 60 groups on any
+lattice. That is over 1,000 spare cells, 6.0% of the top's own cells (run
+T13), or 0.87% of the chip's 616,354 cells with the six slices' spares
+counted. The share is over the aim, and we keep the cover, since a spare
+that is too far away cannot serve a metal change at all.
+
+``flow/spare_query.tcl`` lists the spares of a level by type and place, and
+finds the nearest unused spare of a type to a point (Integration notes, section Spare cells).
+
 Cells by unit
 -------------
 
@@ -225,6 +346,10 @@ of the freeze in the README.
      - 5
      - 1
      - 0.0%
+   * - spare groups, placed with the layout (43, run S16)
+     - 688
+     - 86
+     - (0.69% of the routed slice's cells)
 
 .. list-table:: ``katla_ula`` (8,530 cells of its own, six slices)
    :header-rows: 1
@@ -265,8 +390,14 @@ of the freeze in the README.
      - 5
      - 0
      - 0.1%
+   * - spare groups, placed with the layout (78, run T13)
+     - 1,248
+     - 156
+     - (5.97% of the routed top's own cells)
 
-The two lanes with their accumulators take 65,190 cells, about 32,600 a
+The spare groups are not in the synthesized netlists. They are placed by the
+flow (Spare cells, above), and their rows give cells and flops of the routed
+layouts, whose shares they quote. The two lanes with their accumulators take 65,190 cells, about 32,600 a
 lane, and the slice as a whole rests at about 94,700 cells against the
 planned 94,000.
 
