@@ -103,4 +103,11 @@ The benches (20 minutes) need no layout, and the layout chain (28 minutes)
 needs no bench, yet they ran one after the other. ``make -j3 test`` now runs
 them side by side, with 3 and 4 threads for the benches so that the layout
 stages keep their eight, and runs the checks after the layout two or three at
-a time. No check is dropped. CI_AFTER
+a time. No check is dropped.
+
+The dry run of ``.ci/run`` (empty ``HOME``, a clean clone of 4035fa7, its own
+empty build folder) passed in 1,749 s, 29.2 minutes, against 55. Both
+benches ended within the layout chain (the slice's 9 minutes in, the top's
+18), and the top's detailed route with its clock balance, 14 minutes, is
+again the longest step. The run rebuilt both levels to the same final DEFs
+as S16 and T13, byte for byte.
