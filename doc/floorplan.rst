@@ -448,7 +448,9 @@ therefore balances the levels again on the extracted wires:
 - Delay buffers in the top's trunk and BUFx2 cells at a slice pin are then
   added or taken off, a step of 18 to 31 ps, and the changed nets are routed
   again. What remains is trimmed by turning buffers of the top's trunk or of
-  a slice branch from RVT to LVT, which keeps every outline and wire.
+  a slice branch from RVT to LVT, which keeps every outline and wire. A
+  swap in the trunk that takes the latest slice past the 7 ps target is
+  undone (in T12 one took ``u_slice5`` from +6.1 to +12.2 ps).
 - Each offset is printed in ``5_2_route.log``, and the stage stops if the
   flat timing can't run or any slice ends more than 10 ps off.
 
@@ -476,6 +478,14 @@ therefore balances the levels again on the extracted wires:
    * - ``u_slice5``
      - +16.1
      - +6.9
+
+The balance works at SS alone. Wire delay is the same at SS and FF here
+(one set of extraction rules), while the cells speed up at FF, and the LVT
+trim gains more at SS, so a balanced branch drifts at FF by its own mix. On
+T13 the slices' registers run -4.0 to +5.8 ps from the top's at SS and -2.9
+to +17.1 ps at FF (``u_slice5``). Balancing on both corners was tried and
+not kept (Release 1.2: the slice's margin, section One latency at both
+corners).
 
 Clock gates are placed by their sinks once the cells have a global place.
 A gate in front of an SRAM stands just outside the macro's clock pin, and

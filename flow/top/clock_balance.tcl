@@ -165,9 +165,9 @@ proc delay_step {} {
 }
 
 # Fine trim: the top's delay buffers are turned to LVT while the earliest
-# slice gains by it and no slice passes the target, then a late slice is brought forward by turning the
-# buffers of its branch to LVT, one at a time from the slice end, while
-# that helps.
+# slice gains by it and no slice passes the target, then a late slice is
+# brought forward by turning the buffers of its branch to LVT, one at a time
+# from the slice end, while that helps.
 proc trim_branches {offsets} {
   set swaps 0
   foreach inst [top_delay_chain] {
