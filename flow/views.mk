@@ -127,8 +127,9 @@ views-check: $(SLICE_VIEW_FILES) $(TOP_VIEW_FILES)
 		grep "^netlist view" build/katla_ula/views_check_$(mode).log;)
 
 # The read-back must refuse a top abstract without res_tuser and with clk
-# moved by a micrometre, a top GDS with M3 in the keep-out, and a top SPEF
-# cut short after its first net.
+# moved by a micrometre, a top timing view whose scan_in[0] has a setup arc
+# in place of its hold arc, a top GDS with M3 in the keep-out, and a top
+# SPEF cut short after its first net.
 views-check-selftest: $(TOP_VIEW_FILES)
 	$(PYTHON) tests/cases/views/spoil_abstract.py $(TOP_VIEWS_DIR)/katla_ula.lef build/katla_ula/spoiled.lef
 	@if $(TOP_VIEW_CHECK) VIEW_LEF=build/katla_ula/spoiled.lef VIEW_LIBS=$(TOP_VIEWS_DIR)/katla_ula_slow.lib \
@@ -137,6 +138,12 @@ views-check-selftest: $(TOP_VIEW_FILES)
 	@grep -q "FAIL pin res_tuser is in the layout, not in the abstract" build/katla_ula/spoiled_check.log
 	@grep -q "FAIL pin clk: abstract" build/katla_ula/spoiled_check.log
 	@echo "views-check-selftest: the spoiled abstract failed, as it must"
+	$(PYTHON) tests/cases/views/spoil_lib.py $(TOP_VIEWS_DIR)/katla_ula_slow.lib build/katla_ula/spoiled_slow.lib
+	@if $(TOP_VIEW_CHECK) VIEW_LEF=$(TOP_VIEWS_DIR)/katla_ula.lef VIEW_LIBS=build/katla_ula/spoiled_slow.lib \
+		openroad -no_splash -exit scripts/check_views.tcl > build/katla_ula/spoiled_lib.log 2>&1; then \
+		echo "views-check-selftest: the spoiled timing view passed"; exit 1; fi
+	@grep -q "FAIL build/katla_ula/spoiled_slow.lib: input scan_in\[0\] has no hold arc (setup)" build/katla_ula/spoiled_lib.log
+	@echo "views-check-selftest: the spoiled timing view failed, as it must"
 	$(KLAYOUT_PYTHON) tests/cases/views/spoil_gds.py $(TOP_VIEWS_DIR)/katla_ula.gds build/katla_ula/spoiled.gds 317.39 291.06
 	@if $(KLAYOUT_PYTHON) scripts/check_gds.py --cell katla_ula --def build/katla_ula/final.def --black-box 'fakeram*' \
 		build/katla_ula/spoiled.gds > build/katla_ula/spoiled_gds.log 2>&1; then \
