@@ -27,7 +27,7 @@ SLICE_CHANNEL := 10
 TOP_DENSITY := 0.60
 TOP_SETTINGS := --text "channel $(SLICE_CHANNEL) density $(TOP_DENSITY)"
 
-.PHONY: layout-slice route-slice layout-top route-top check-route views-slice check-floorplan check-floorplan-selftest check-kit-placed early pictures spares-report
+.PHONY: layout-slice route-slice layout-top route-top check-route views-slice check-floorplan check-floorplan-selftest check-kit-placed early pictures spares-report spares-probe
 
 layout-slice: build/ula_slice/3_place.odb
 route-slice: build/ula_slice/final.gds
@@ -230,6 +230,29 @@ spares-report: build/ula_slice/6_eco.odb build/katla_ula/6_eco.odb
 	SPARE_DB=build/katla_ula/6_eco.odb SPARE_QUERY="$(TOP_SPARE_QUERY)" \
 		$(call layout_step,flow/spare_query.tcl,build/katla_ula/spares.txt)
 	@grep -h -E "^spare groups|^nearest" build/ula_slice/spares.txt build/katla_ula/spares.txt
+
+# A trial of the spares, outside CI: flow/spare_probe.tcl makes a
+# metal-only change on each level's final database (two spare inverters in
+# series at one register's D input) into build/spare_probe/<level>/, and the
+# sign-off command's [frozen] check (base_layers) compares it with the final
+# layout. The probe's layouts are not the release's and are signed off by
+# nothing else.
+PROBE_DIR := build/spare_probe
+spares-probe: build/ula_slice/final.gds build/katla_ula/final.gds
+	@mkdir -p $(PROBE_DIR)/ula_slice $(PROBE_DIR)/katla_ula
+	$(SLICE_LAYOUT_ENV) START_ODB=build/ula_slice/6_eco.odb OUT_DIR=$(PROBE_DIR)/ula_slice TOP_LAYER=M6 \
+		$(call layout_step,flow/spare_probe.tcl,$(PROBE_DIR)/ula_slice/probe.log)
+	KLAYOUT_TECH=$(PLATFORM)/KLayout/asap7.lyt LEF_FILES="$(TECH_LEF) $(KIT_LEFS) $(SRAM_LEFS)" \
+		DEF_FILE=$(PROBE_DIR)/ula_slice/final.def GDS_FILES="$(CELL_GDS)" GDS_FILE=$(PROBE_DIR)/ula_slice/final.gds \
+		$(KLAYOUT_PYTHON) flow/gds.py
+	$(TOP_LAYOUT_ENV) START_ODB=build/katla_ula/6_eco.odb OUT_DIR=$(PROBE_DIR)/katla_ula TOP_LAYER=M7 \
+		$(call layout_step,flow/spare_probe.tcl,$(PROBE_DIR)/katla_ula/probe.log)
+	KLAYOUT_TECH=$(PLATFORM)/KLayout/asap7.lyt LEF_FILES="$(TECH_LEF) $(KIT_LEFS) build/ula_slice/ula_slice.lef" \
+		DEF_FILE=$(PROBE_DIR)/katla_ula/final.def GDS_FILES="$(CELL_GDS) build/ula_slice/final.gds" \
+		GDS_FILE=$(PROBE_DIR)/katla_ula/final.gds $(KLAYOUT_PYTHON) flow/gds.py
+	@grep -h "^spare probe" $(PROBE_DIR)/ula_slice/probe.log $(PROBE_DIR)/katla_ula/probe.log
+	signoff run signoff/probe/ula_slice_spares.toml --only frozen -v --out build/signoff/ula_slice_spare_probe
+	signoff run signoff/probe/katla_ula_spares.toml --only frozen -v --out build/signoff/katla_ula_spare_probe
 
 # PICTURES
 pictures: build/ula_slice/6_eco.odb build/katla_ula/6_eco.odb
