@@ -18,11 +18,13 @@ report_worst_slack -min
 set block [ord::get_db_block]
 
 # TARGET
+# A synchronizer's stages (u_sync_*) are left out: delay between them takes
+# time from a metastable state to settle.
 set target {}
 set target_slack 0
 foreach pin [all_registers -data_pins -edge_triggered] {
   set name [get_full_name $pin]
-  if {![string match */D $name] || [string match spare_* $name]} {
+  if {![string match */D $name] || [string match spare_* $name] || [string match *u_sync_* $name]} {
     continue
   }
   set iterm [$block findITerm $name]
