@@ -342,6 +342,15 @@ router's count at its end. Cell area leaves out taps, fill and decap.
      - 2,653 of its own
      - spares.rst
 
+The release commit 6c01b55 of 1.2 was built again from a clean clone with
+an empty build folder by one uninterrupted ``make signoff
+SIGNOFF_FLAGS=--release``. It gave the same final DEFs as S16 and T13, byte
+for byte, and is no new row; its release verdicts (SIGNOFF PASS on both
+levels) are in Release 1.2: spare cells, section Release bars. The trial of
+the spares (``make spares-probe``; the same record, section Trial of a
+metal-only change) changes copies of the final layouts outside the release
+flow and is no row either.
+
 The release commit 094d209 was built again from a clean clone with an empty
 build folder by ``make signoff SIGNOFF_FLAGS=--release``. It gave the same
 routed DEFs and netlists as S11 and T8, file for file, and is no new row; its

@@ -119,6 +119,107 @@ Before and after
      - 0.81% / 0.67%
      - 0.83% / 0.68%
 
+Release bars
+------------
+
+On the release commit 6c01b55, one ``make -j3 signoff
+SIGNOFF_FLAGS=--release`` ran uninterrupted from a clean clone with an empty
+build folder and an empty home folder, started at 11:00:28 UTC at the
+beginning of a session. Both levels' flows had ended by 11:22, the project's
+own checks, flat timing at SS and FF and the views with their read-back by
+11:33, the slice's sign-off took 44 minutes (11:33 to 12:17) and the top's
+100 minutes (12:17 to 13:57), 58 of them in the DRC deck. The
+whole run took 2 h 56 min and at most 15.8 GB of memory.
+
+- The final DEFs are byte for byte those of S16 and T13 (SHA-256 beginning
+  9bc24e73 for the slice and 20312749 for the top), so the run is no new row
+  in the list of runs (Runs).
+- Own checks: cell list, floorplan with the spares' rules (farthest row
+  cell 26.9 um in the slice, 27.8 um at the top), routed checks (setup at SS
+  +27.3 ps in the slice, +49.1 ps at the top), scan chains (3,289 and 3,290
+  flops; 644, 645, 645 and 303), four-state reset, equivalence, the SRAM port
+  check, the views' read-back, and flat timing with the figures of T13: slice
+  means -4.0 to +5.8 ps from the top's at SS and -2.9 to +17.1 ps at FF.
+
+The verdicts, with the lock and the run record compared::
+
+   ula_slice:
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 822 s
+   PASS  drc          3 of 3 items passed, 2604 s
+   PASS  record       15 of 15 items passed, 0 s
+   figures: ... power_mw=58.748 period_ns=0.90422 setup_slack_ns=0.027261 hold_slack_ns=0.012 ...
+   SIGNOFF PASS ula_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   katla_ula:
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 843 s
+   PASS  drc          3 of 3 items passed, 5985 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=361.7 period_ns=0.90422 setup_slack_ns=0.045963 hold_slack_ns=0.013994 ...
+   SIGNOFF PASS katla_ula: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Trial of a metal-only change
+----------------------------
+
+``make spares-probe`` (``flow/spare_probe.tcl``, on commit 7106fc8) makes
+one metal-only change on each level's final database, as the functional
+change after 1.2 will: it takes the register with the most setup slack
+whose D net has that one load (synchronizer stages left out), finds the
+nearest unused INVx1 and INVx2 with the query script, takes their inputs
+off the group's tie, puts them in series into the D net, destroys the wires
+of the two touched nets and routes them again incrementally. The logic is
+unchanged. The sign-off command's ``[frozen]`` check (kind
+``base_layers``) then compares each result with the level's final layout
+of the release run on 6c01b55 (configurations in signoff/probe/)::
+
+   spare probe: target g_lane[1].u_lane.removal_basis_real[12]$_DFF_P_/D at 97.93 133.25, net _023444_, setup slack 758.2 ps
+   spare probe: spare_g037_inv_x1 (INVx1_ASAP7_75t_R) at 89.99 128.38, 9.31 um from the target
+   spare probe: spare_g037_inv_x2 (INVx2_ASAP7_75t_R) at 89.80 128.38, 9.47 um from the target
+   PASS  frozen       1 of 1 items passed, 166 s
+           pass base_layers: 0 changes
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=7
+
+   spare probe: target u_bridge.req$_DFFE_PP_/D at 455.14 246.38, net _09362_, setup slack 9498.3 ps
+   spare probe: spare_g026_inv_x1 (INVx1_ASAP7_75t_R) at 457.95 239.35, 7.56 um from the target
+   spare probe: spare_g026_inv_x2 (INVx2_ASAP7_75t_R) at 457.76 239.35, 7.49 um from the target
+   PASS  frozen       1 of 1 items passed, 72 s
+           pass base_layers: 0 changes
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ula_slice``
+     - ``katla_ula``
+   * - Detailed route of the change: wall time, violations first and last
+     - 1.5 s, 1 and 0
+     - 1.4 s, 1 and 0
+   * - Worst setup and hold slack, the flow's report, before and after
+     - +22.37 and +15.16 ps, unchanged
+     - +43.70 and +24.06 ps, unchanged
+   * - Delay of the two spares on the changed path at SS, setup slack left
+     - 21.4 and 17.9 ps; +713.1 ps
+     - 22.4 and 16.8 ps; +9,448.4 ps (``pclk``)
+   * - Hold slack of the changed path at FF
+     - +88.7 ps
+     - +158.4 ps
+
+Found on the way: the spares and their tie nets are dont_touch, and the
+first form of the script stopped on ``ODB-0369`` when it disconnected an
+input. A change must clear dont_touch on the cells and nets that it edits
+(Integration notes, section Spare cells). The first top trial chose the
+second stage of ``u_sync_apb_reset``; synchronizer stages are now left out.
+
+The trial's layouts were judged by the ``[frozen]`` check alone in the make
+target; its other checks (LVS, DRC, timing) were not run on them. An earlier
+form of the script on the slice, judged by a scratch copy of the slice's
+configuration with ``[frozen]`` added, passed structure, frozen,
+equivalence, LVS, electrical, slack, corners and DRC on three windows. That
+configuration is not in the project and its reports were not kept.
+
 What failed or went unchecked
 -----------------------------
 
@@ -129,6 +230,10 @@ What failed or went unchecked
   over its 10 ps limit. Its fine trim had turned the top's delay buffers to
   LVT for the earliest slice's sake and so pushed the latest past the target.
   A swap that does so is now undone (T13).
-- No metal-only change has been made with the spares yet. The query script
-  was run on both databases, and the connection steps in the Integration notes
-  were not tried.
+- No functional metal-only change has been made with the spares yet. The
+  trial above used two inverters on one net at each level, and was judged
+  only by the ``[frozen]`` check in the make target.
+- The router's last report on the slice (release run, detailed route and
+  ECO) names 7 loops that it does not count as violations. Their nets were
+  not listed or examined; sign-off's routing, LVS and DRC sample pass on
+  that layout.
