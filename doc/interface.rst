@@ -319,7 +319,9 @@ a job is armed, no results are pending, and the held slot is the job's slot.
   rises, and capture resumes at the next slot start.
 - If the held slot is newer than the job's, the job is missed: it is used up,
   the missed-job count rises, and a header-only report with the missed flag is
-  sent (after any pending results). The held slot stays held.
+  sent (after any pending results). The held slot stays held. Up to eight
+  missed reports wait in order behind pending results; a job missed while
+  eight wait is counted but gets no report.
 - Analysis uses the job up. Results are pending from the end of analysis until
   the collector has taken the report's last beat into its output stage; the
   next analysis of that slice waits for that.

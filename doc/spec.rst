@@ -165,7 +165,7 @@ and ``u_image_queue`` (158-bit entries).
      - Clocks
      - Opens
    * - ``u_unit_gate``
-     - read pending and set, each queue's state, active, landing and entry control (118)
+     - read pending and set, each queue's state, active, landing and entry control (162)
      - reset, a flush arriving or waiting, a valid entry, the merge engine not idle, ``pass_start``, a read request or a pending read
    * - ``u_read_gate``
      - ``read_data`` (204)
@@ -176,9 +176,9 @@ and ``u_image_queue`` (158-bit entries).
    * - ``u_*_queue.g_entry[0..3].u_data_gate``
      - one entry's ``data``
      - the engine's add cycle on that entry, a merge into it, or its allocation
-   * - ``u_*_queue.g_landing[0..1].u_data_gate``
-     - one landing register's ``data``
-     - that lane flushes into this set
+   * - ``u_*_queue.g_landing[0..3].u_data_gate``
+     - one landing register's ``data`` (two a lane)
+     - that lane's flush into this set lands in it
 
 Solver
 ~~~~~~
@@ -298,8 +298,11 @@ Capture, bin store and slice control
      - ``job_slot`` (16)
      - reset, or an arm request
    * - ``u_ctrl.u_missed_slot_gate``
-     - ``missed_slot`` (16)
-     - reset, or a missed job
+     - ``missed_slots`` (8 x 16)
+     - reset, or a missed job taken into the queue
+   * - ``u_ctrl.u_missed_queue_gate``
+     - ``missed_write``, ``missed_read``, ``missed_waiting`` (10)
+     - reset, a missed job taken into the queue, or a missed report beginning
    * - ``u_ctrl.u_drops_gate``, ``u_releases_gate``, ``u_tag_errors_gate``, ``u_missed_gate``
      - ``drops``, ``releases``, ``tag_errors``, ``missed`` (16 each)
      - reset, or each counter's own event
@@ -722,4 +725,9 @@ is a registered output of its unit in cycle ``c``.
   capture's request and registers them, so the word is written a cycle
   after the request.
 - Flushes: a lane's flush (set, user, 256-bit sums) is taken in the cycle it
-  is valid; the sums store's queue never refuses one.
+  is valid; the sums store's queue never refuses one. The own key changes
+  only on the first bin of a resource block and the image key only on that
+  bin or the next, so in any resource block's twelve cycles a lane flushes
+  its own set at most once and its image set at most twice, in consecutive
+  cycles. Two image flushes need a resource block without data just before.
+  Each lane has two landing registers in each queue.

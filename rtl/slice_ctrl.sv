@@ -68,6 +68,7 @@ module slice_ctrl #(
 );
 
   localparam logic [2:0] LAST_PASS = 3'd5;
+  localparam int MISSED_DEPTH = 8;     // missed reports waiting behind results
   localparam logic [1:0] PASS_GUARD = 2'd3;
 
   function automatic logic [15:0] saturating_increment(input logic [15:0] count);
@@ -110,7 +111,6 @@ module slice_ctrl #(
   logic        held;
   logic        pending;
   logic        results_begun;
-  logic        missed_queued;
   logic        armed;
   logic [15:0] job_slot;
   logic [15:0] slot_count;
@@ -151,7 +151,7 @@ module slice_ctrl #(
   assign job_ready = held && armed && !arm_request && job_settled;
   assign job_start = job_ready && job_equal && !pending && !window_busy;
   assign job_release = job_ready && !job_equal && !job_behind;
-  assign job_miss = job_ready && job_behind && !missed_queued;
+  assign job_miss = job_ready && job_behind;
 
   // CAPTURE TRACKING
   logic capturing_next;
@@ -274,26 +274,16 @@ module slice_ctrl #(
 
   // JOBS
   logic job_slot_clk;
-  logic missed_slot_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= 1'b0;
-      missed_queued <= 1'b0;
     end
-    else begin
-      if (arm_request) begin
-        armed <= 1'b1;
-      end
-      else if (job_start || job_miss) begin
-        armed <= 1'b0;
-      end
-      if (job_miss) begin
-        missed_queued <= 1'b1;
-      end
-      else if (begin_missed) begin
-        missed_queued <= 1'b0;
-      end
+    else if (arm_request) begin
+      armed <= 1'b1;
+    end
+    else if (job_start || job_miss) begin
+      armed <= 1'b0;
     end
   end
 
@@ -302,13 +292,6 @@ module slice_ctrl #(
     .enable      (arm_request || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (job_slot_clk)
-  );
-
-  clock_gate u_missed_slot_gate (
-    .clk         (clk),
-    .enable      (job_miss || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (missed_slot_clk)
   );
 
   always_ff @(posedge job_slot_clk) begin
@@ -320,14 +303,62 @@ module slice_ctrl #(
     end
   end
 
-  always_ff @(posedge missed_slot_clk) begin
+  // MISSED REPORTS
+  // A missed job is used up at once. Its slot waits here for its header-only report, in order, behind any
+  // pending results. With the queue full, a further missed job is only counted.
+  logic [MISSED_DEPTH-1:0][15:0]     missed_slots;
+  logic [$clog2(MISSED_DEPTH)-1:0]   missed_write;
+  logic [$clog2(MISSED_DEPTH)-1:0]   missed_read;
+  logic [$clog2(MISSED_DEPTH):0]     missed_waiting;
+  logic                              missed_push;
+  logic                              missed_queue_clk;
+  logic                              missed_slot_clk;
+
+  localparam logic [$clog2(MISSED_DEPTH):0] MISSED_FULL = ($clog2(MISSED_DEPTH)+1)'(MISSED_DEPTH);
+
+  assign missed_push = job_miss && (missed_waiting != MISSED_FULL);
+
+  clock_gate u_missed_queue_gate (
+    .clk         (clk),
+    .enable      (missed_push || begin_missed || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (missed_queue_clk)
+  );
+
+  always_ff @(posedge missed_queue_clk) begin
     if (!rst_n) begin
-      missed_slot <= 16'd0;
+      missed_write <= '0;
+      missed_read <= '0;
+      missed_waiting <= '0;
     end
     else begin
-      missed_slot <= job_slot;
+      if (missed_push) begin
+        missed_write <= missed_write + 1'b1;
+      end
+      if (begin_missed) begin
+        missed_read <= missed_read + 1'b1;
+      end
+      missed_waiting <= missed_waiting + missed_push - begin_missed;
     end
   end
+
+  clock_gate u_missed_slot_gate (
+    .clk         (clk),
+    .enable      (missed_push || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (missed_slot_clk)
+  );
+
+  always_ff @(posedge missed_slot_clk) begin
+    if (!rst_n) begin
+      missed_slots <= '0;
+    end
+    else begin
+      missed_slots[missed_write] <= job_slot;
+    end
+  end
+
+  assign missed_slot = missed_slots[missed_read];
 
   // RESULTS
   always_ff @(posedge clk) begin
@@ -352,7 +383,7 @@ module slice_ctrl #(
   end
 
   assign report_results = pending && !results_begun;
-  assign report_missed = missed_queued;
+  assign report_missed = missed_waiting != 0;
   assign results_slot = analyzed_slot;
 
   // COUNTERS

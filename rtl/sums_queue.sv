@@ -23,6 +23,7 @@ module sums_queue #(
 );
 
   localparam int DEPTH = 4;
+  localparam int SLOTS = 2 * LANES;    // two landing registers a lane
 
   // Field bounds. The EVM own layout is the first three fields of the image layout.
   localparam int FIT_FIELDS = 8;
@@ -39,10 +40,11 @@ module sums_queue #(
   } engine_state_t;
 
   // QUEUE STATE
-  logic [LANES-1:0]             landing_valid;
-  logic [LANES-1:0][5:0]        landing_user;
-  logic [LANES-1:0][WIDTH-1:0]  landing_data;
-  logic [LANES-1:0][DEPTH-1:0]  landing_match;   // landing user equals entry user
+  logic [SLOTS-1:0]             landing_valid;
+  logic [SLOTS-1:0][5:0]        landing_user;
+  logic [SLOTS-1:0][WIDTH-1:0]  landing_data;
+  logic [SLOTS-1:0][DEPTH-1:0]  landing_match;   // landing user equals entry user
+  logic [SLOTS-1:0]             landing_write;
 
   logic [DEPTH-1:0]             entry_valid;
   logic [DEPTH-1:0][5:0]        entry_user;
@@ -172,7 +174,7 @@ module sums_queue #(
   // The adder belongs to the engine in its add cycle, so no flush enters the queue then.
   logic [DEPTH-1:0] mergeable;
   logic             take_found;
-  logic [1:0]       take_lane;
+  logic [2:0]       take_slot;
   logic [DEPTH-1:0] merge_hits;
   logic             merge;
   logic [1:0]       merge_entry;
@@ -190,16 +192,16 @@ module sums_queue #(
 
   always_comb begin
     take_found = 1'b0;
-    take_lane = 2'd0;
-    for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (landing_valid[lane]) begin
+    take_slot = 3'd0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (landing_valid[slot]) begin
         take_found = 1'b1;
-        take_lane = 2'(lane);
+        take_slot = 3'(slot);
       end
     end
   end
 
-  assign merge_hits = landing_match[take_lane] & mergeable;
+  assign merge_hits = landing_match[take_slot] & mergeable;
 
   always_comb begin
     merge_entry = 2'd0;
@@ -232,7 +234,7 @@ module sums_queue #(
     end
     else begin
       add_a = entry_data[merge_entry];
-      add_b = landing_data[take_lane];
+      add_b = landing_data[take_slot];
     end
   end
 
@@ -241,8 +243,8 @@ module sums_queue #(
   // is not set yet, so that write counts as well.
   logic allocate_first;
 
-  assign allocate_first = !touched[landing_user[take_lane]]
-                       && !((state == ENGINE_WRITE) && (entry_user[active] == landing_user[take_lane]));
+  assign allocate_first = !touched[landing_user[take_slot]]
+                       && !((state == ENGINE_WRITE) && (entry_user[active] == landing_user[take_slot]));
 
   always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
@@ -254,7 +256,7 @@ module sums_queue #(
       for (int entry = 0; entry < DEPTH; entry++) begin
         if (allocate && (allocate_entry == 2'(entry))) begin
           entry_valid[entry] <= 1'b1;
-          entry_user[entry] <= landing_user[take_lane];
+          entry_user[entry] <= landing_user[take_slot];
           entry_first[entry] <= allocate_first;
         end
         else if ((state == ENGINE_WRITE) && (active == 2'(entry))) begin
@@ -286,7 +288,7 @@ module sums_queue #(
         data <= add_sum;
       end
       else begin
-        data <= landing_data[take_lane];
+        data <= landing_data[take_slot];
       end
     end
 
@@ -294,49 +296,57 @@ module sums_queue #(
   end
 
   // LANDING REGISTERS
-  // Each lane has its own landing register, which waits a few cycles at most. It is free again long before
-  // the lane flushes the same set again, at least 12 cycles later.
+  // A lane can flush one set in two consecutive cycles (a one-bin image segment after a resource block
+  // without data), so each lane lands in the first of its two registers that is free. The formal check of
+  // this queue proves that a lane never finds both full, given the flush pattern of the lanes.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      landing_write[2*lane] = fl_valid[lane] && !landing_valid[2*lane];
+      landing_write[2*lane+1] = fl_valid[lane] && landing_valid[2*lane];
+    end
+  end
+
   always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       landing_valid <= '0;
       landing_user <= '0;
     end
     else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (fl_valid[lane]) begin
-          landing_valid[lane] <= 1'b1;
-          landing_user[lane] <= fl_user[lane];
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (landing_write[slot]) begin
+          landing_valid[slot] <= 1'b1;
+          landing_user[slot] <= fl_user[slot/2];
         end
-        else if ((merge || allocate) && (take_lane == 2'(lane))) begin
-          landing_valid[lane] <= 1'b0;
+        else if ((merge || allocate) && (take_slot == 3'(slot))) begin
+          landing_valid[slot] <= 1'b0;
         end
       end
     end
   end
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_landing
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_landing
     logic             data_clk;
     logic [WIDTH-1:0] data;
 
     clock_gate u_data_gate (
       .clk         (clk),
-      .enable      (fl_valid[lane]),
+      .enable      (landing_write[slot]),
       .test_enable (scan_en),
       .gated_clk   (data_clk)
     );
 
     always_ff @(posedge data_clk) begin
-      data <= fl_data[lane];
+      data <= fl_data[slot/2];
     end
 
-    assign landing_data[lane] = data;
+    assign landing_data[slot] = data;
   end
 
   // USER MATCHES
   // Matches are formed on the next cycle's users, so they are ready for the merge decision.
   logic [DEPTH-1:0]      entry_valid_next;
   logic [DEPTH-1:0][5:0] entry_user_next;
-  logic [LANES-1:0][5:0] landing_user_next;
+  logic [SLOTS-1:0][5:0] landing_user_next;
 
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
@@ -344,14 +354,14 @@ module sums_queue #(
       entry_user_next[entry] = entry_user[entry];
       if (allocate && (allocate_entry == 2'(entry))) begin
         entry_valid_next[entry] = 1'b1;
-        entry_user_next[entry] = landing_user[take_lane];
+        entry_user_next[entry] = landing_user[take_slot];
       end
       else if ((state == ENGINE_WRITE) && (active == 2'(entry))) begin
         entry_valid_next[entry] = 1'b0;
       end
     end
-    for (int lane = 0; lane < LANES; lane++) begin
-      landing_user_next[lane] = fl_valid[lane] ? fl_user[lane] : landing_user[lane];
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      landing_user_next[slot] = landing_write[slot] ? fl_user[slot/2] : landing_user[slot];
     end
   end
 
@@ -360,9 +370,9 @@ module sums_queue #(
       landing_match <= '0;
     end
     else begin
-      for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
         for (int entry = 0; entry < DEPTH; entry++) begin
-          landing_match[lane][entry] <= entry_valid_next[entry] && (entry_user_next[entry] == landing_user_next[lane]);
+          landing_match[slot][entry] <= entry_valid_next[entry] && (entry_user_next[entry] == landing_user_next[slot]);
         end
       end
     end
