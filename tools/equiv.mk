@@ -10,7 +10,14 @@ EQUIV_MACROS_ula_slice = $(SRAM_LIBS)
 EQUIV_MACROS_katla_ula = $(filter %.lib,$(SLICE_VIEWS))
 EQUIV_BOXES_katla_ula := ula_slice
 EQUIV_KEYS_ula_slice := "clock: [clk]"
-EQUIV_KEYS_katla_ula := "clock: [clk, pclk]" "control_rule: off"
+
+# The top holds the APB bridge's crossing. With two clocks the pulse guard wants the registers paired one
+# to one, and the kit's scan flops give only QN, so a register may hold its partner's complement. The copy
+# of the netlist loses the spare cells, which have no partner, and has its scan inputs tied low: scan_en is
+# held low, and the guard counts a synchronizer's first stage feeding the next flop's scan input as a reader
+# that the RTL lacks. Crossings themselves are left to the sign-off command's clock-domain check.
+EQUIV_KEYS_katla_ula := "clock: [clk, pclk]" "registers: paired" "polarity: either" "controls: plain"
+EQUIV_PAIRED_katla_ula := yes
 
 # The reference keeps the RTL's clock gate cells, so it reads the library that holds them.
 EQUIV_GATE_LIB = $(shell grep -m 1 _SEQ_RVT_ build/kit/lib_ss.list)
@@ -29,6 +36,8 @@ cp -r build/$(1)/stages build/equiv/$(2)/in/stages
 sed -z -e 's/,\n *scan_out\([,)]\)/\1/' -e 's/\n output \(\[[0-9]*:0\] \)\?scan_out;/\n wire \1scan_out;/' \
 	build/$(1)/$(EQUIV_STAGE).v > build/equiv/$(2)/in/net.v
 grep -q '^ wire .*scan_out;' build/equiv/$(2)/in/net.v
+$(if $(EQUIV_PAIRED_$(1)),mv build/equiv/$(2)/in/net.v build/equiv/$(2)/net_scan.v
+$(PYTHON) scripts/equiv_netlist.py build/equiv/$(2)/net_scan.v --out build/equiv/$(2)/in/net.v)
 printf '%s\n' \
 	"input_paths:" \
 	"  - [in/ref.v, in/ref.v.boxes]" \
