@@ -44,11 +44,14 @@ leaves the other domain running:
   that was analyzing are undefined until the host writes the starting
   corrections again. A window write that the reset cuts may be lost. Slot
   and error counters restart at zero. APB accesses that need the core complete with
-  ``PSLVERR`` while the core is in reset; ``ID`` and ``CORE`` still answer.
+  ``PSLVERR`` while the core is in reset. ``ID``, ``CORE``, half 0 window
+  writes and half 1 window reads are answered in the APB block, also while
+  the core is in reset.
 - ``presetn`` low clears the APB block and the holding registers. ``apb_pready``
-  is low while it is asserted. A bridge request in flight completes in the core
-  (a write takes effect at most once) and its answer is discarded. The core
-  keeps capturing, analyzing and reporting.
+  is low from the first ``pclk`` edge of the reset until its release. A bridge
+  request in flight completes in the core (a write takes effect at most once)
+  and its answer is discarded. The core keeps capturing, analyzing and
+  reporting.
 
 The first APB access after ``presetn`` is released and the first bin beat after
 ``rst_n`` is released are served normally.
@@ -87,15 +90,18 @@ Capture rules, per slice:
   accepted counts as a new slot, whether it is captured or dropped, and the
   slot number (16 bits, wrapping) is the count of slot starts since reset,
   from 0.
-- The bin store is free, the slice starts to capture at a slot start. Each
-  following beat must carry the expected next tag (beat ``b + 1``, or beat 0
-  of the next symbol after beat 305). A beat with another tag is a tag error:
-  it is discarded, the tag error count rises, the slot is abandoned and
-  capture waits for the next slot start. The next report header carries the
-  tag error flag.
+- When the bin store is free, the slice starts to capture at a slot start.
+  Each following beat must carry the expected next tag (beat ``b + 1``, or
+  beat 0 of the next symbol after beat 305). A beat with another tag is a tag
+  error: it is discarded, the tag error count rises, the slot is abandoned and
+  capture waits for the next slot start. A slot start during a capture is a
+  tag error of that slot and starts the capture of the new one. The next
+  report header carries the tag error flag.
 - A slot whose 4,284 beats all arrive in order is complete and held.
 - While a slot is held or analyzed, a slot start is dropped: it and its beats
-  are discarded up to the next slot start, and the drop count rises.
+  are discarded up to the next slot start, and the drop count rises. A slot
+  start taken within three cycles after a slot's last beat meets that slot
+  still held and is dropped, even when an armed job releases it.
   ``bin_ready`` stays high while a slot is held and no analysis runs.
 - ``bin_ready`` is low while the slice analyzes (at most 36,000 cycles), while
   the core is in reset, and while the slice's capture buffer has two or fewer
@@ -169,6 +175,9 @@ Header beat:
      - Zero
    * - 15:0
      - Slots dropped since the previous report of this slice (saturating)
+
+Bits 52 and 15:0 are counted up to the cycle in which the slice begins this
+report. An event in that cycle counts for the next report.
 
 User beat A:
 
@@ -266,7 +275,7 @@ while that slice analyzes or has results pending. Read data is zero with
    * - ``0x0100 + 0x20n``
      - ``STATUS``
      - RO
-     - Slice ``n``: bit 0 capturing, bit 1 slot held, bit 2 analyzing, bit 3 results pending, bit 4 job armed, bits 31:16 held slot number
+     - Slice ``n``: bit 0 capturing (from a captured slot start until the slot completes or is abandoned), bit 1 slot held (from completion until analysis starts or the slot is released), bit 2 analyzing, bit 3 results pending, bit 4 job armed, bits 31:16 held slot number
    * - ``0x0104 + 0x20n``
      - ``SLOT``
      - RO
@@ -282,24 +291,26 @@ while that slice analyzes or has results pending. Read data is zero with
    * - ``0x0110 + 0x20n``
      - ``JOB``
      - RW
-     - Write: bits 15:0 name the slot to analyze and arm the job, replacing an armed one. Read: bit 16 armed, bits 15:0 job slot
+     - Write: bits 15:0 name the slot to analyze and arm the job, replacing an armed one, and bits 31:16 are ignored. Read: bit 16 armed, bits 15:0 job slot
    * - ``0x8000 + 0x1000n + 0x800s + 8a + 4h``
      - window
      - RW
      - Slice ``n``, space ``s`` (0 allocation map, 1 corrections), word ``a`` (0 to 255), half ``h``
 
 Registers at ``0x0100`` and above reach the core through the clock-domain
-bridge; ``ID`` and ``CORE`` are answered in the ``pclk`` domain. Slices 6 and
-7 are unmapped.
+bridge, except half 0 window writes and half 1 window reads, which the APB
+block answers like ``ID`` and ``CORE``. Register bits not listed read as zero.
+Slices 6 and 7 are unmapped.
 
 Window accesses move 64-bit words in two halves:
 
 - A write of half 0 stores the low 32 bits in the APB block's write holding
   register; it never reaches the slice and never fails for the slice's state.
 - A write of half 1 writes ``{pwdata, holding register}`` to the word. The
-  allocation map keeps bits 31:0.
+  allocation map keeps bits 31:0 and reads zero in bits 63:32.
 - A read of half 0 reads the word, returns bits 31:0 and keeps bits 63:32 in
-  the read holding register. A read of half 1 returns that register.
+  the read holding register. A read of half 1 returns that register, never
+  reaches the slice and never fails for the slice's state.
 
 The host writes the allocation map, the per-RB equalizer and the starting
 corrections through the window (layouts in doc/spec.rst, section Memory
@@ -323,8 +334,8 @@ a job is armed, no results are pending, and the held slot is the job's slot.
   missed reports wait in order behind pending results; a job missed while
   eight wait is counted but gets no report.
 - Analysis uses the job up. Results are pending from the end of analysis until
-  the collector has taken the report's last beat into its output stage; the
-  next analysis of that slice waits for that.
+  the collector has taken the slice's last report beat. The next analysis of
+  that slice waits for that.
 
 A tag error in the job's own slot ``N`` abandons that slot, so it is never
 held. Capture starts again at slot ``N + 1``, and once that slot is complete
@@ -368,7 +379,7 @@ beat stays on ``rpt_data`` until it is taken.
      - Description
    * - ``clk``, ``rst_n``
      - in
-     - Clock and synchronized reset (synchronous, active low)
+     - Clock and synchronized reset (synchronous, active low). ``rst_n`` is registered at the slice's edge like every input, so each of its edges acts one ``clk`` cycle later than at the pin
    * - ``bin_valid``, ``bin_data[63:0]``, ``bin_tag[15:0]``, ``bin_ready``
      - in, in, in, out
      - Bin stream as at the top; ``bin_ready`` falls when two or fewer of the four capture buffer entries are free
