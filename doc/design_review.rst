@@ -35,7 +35,7 @@ bench run or layout run that covers the finding (bench runs are the
    * - O4
      - Window writes during a report overwrote fitted corrections before the last slice's report was read.
      - moderate
-     - Capture, analysis and results tracked apart. Window accesses are refused with PSLVERR while a slice analyzes or has results pending.
+     - Capture, analysis and results tracked apart. Window accesses that reach the slice are refused with PSLVERR while it analyzes or has results pending.
      - slice bench ``jobs``; top bench ``workload`` (window accesses during analysis and with results pending)
    * - O5
      - Two beats in flight when ready falls landed on symbol 0 of the slot under analysis.

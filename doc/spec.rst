@@ -409,9 +409,9 @@ so nothing is lost at the planned rate.
 
 Capture, analysis and results are tracked apart. Capture fills the bin store
 whenever it is free. A complete slot is held until it is analyzed or released
-by a job for a later slot (doc/interface.rst, Jobs). Analysis results stay in
-the sums and corrections memories until the report has been collected, and
-capture of the next slot runs meanwhile.
+by a job for a later slot, and analysis results stay in the sums and
+corrections memories while they are pending (katla-ula interface, section
+Jobs). Capture of the next slot runs meanwhile.
 
 Bin store layout
 ----------------
