@@ -178,7 +178,7 @@ check counts them from the register that the top's constraints choose when
 the top is timed alone, with the slices as their timing views, exactly as
 in the top's sign-off. Left to itself, the mean over every register of the
 flat design also takes in the slices' registers, which the top's tree clocks
-earlier than its own (see doc/floorplan.rst, Clock), and that moves the
+earlier than its own (see Floorplan and clocking, section Clocking), and that moves the
 reference about 100 ps earlier than the top's. The check writes the chosen
 register's name in a run of the top alone (``scripts/top_reference.tcl``)
 and hands it to the top's constraints as ``top_reference_pin``, which only

@@ -412,7 +412,7 @@ while the request fields are held.
 Each slice registers every port within a few micrometres of its pin, so each
 path between the levels runs from a register in one level to a register in
 the other, through the band. The period is split between the band wire and
-the slice as doc/constraints.rst derives.
+the slice as derived in katla-ula timing constraints.
 
 At the top, ``clk`` runs from its pin to a root buffer at the band's centre.
 The tree is built for the top's own registers alone, with the slice clock

@@ -6,7 +6,7 @@ returns one report packet per analyzed slot on an AXI4-Stream port on its east
 edge. The host configures it and reads its status over APB4. This note gives
 everything that can be seen at the ports of ``katla_ula`` and of the hardened
 ``ula_slice``, fully enough to verify from. The arithmetic behind the report
-fields is in the specification (doc/spec.rst, sections Arithmetic and Solver).
+fields is in the specification (katla-ula specification, sections Arithmetic and Solver).
 
 Clocks and resets
 -----------------
@@ -313,8 +313,8 @@ Window accesses move 64-bit words in two halves:
   reaches the slice and never fails for the slice's state.
 
 The host writes the allocation map, the per-RB equalizer and the starting
-corrections through the window (layouts in doc/spec.rst, section Memory
-maps), then arms a job. Window accesses that reach the slice are refused with
+corrections through the window (layouts in katla-ula specification, section
+Memory maps), then arms a job. Window accesses that reach the slice are refused with
 ``PSLVERR`` while the slice analyzes or has results pending, so the host never
 meets the analysis or the report on a memory. The order of window accesses and
 ``JOB`` writes is the order of their APB transfers.

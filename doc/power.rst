@@ -164,7 +164,7 @@ longer than the run's, which must fail.
 ``power-breakdown`` splits both levels' sign-off power (``power/instances.tsv``)
 into SRAMs, fixed estimates, flops, clock tree, combinational cells and
 leakage, and gives flops, clock tree and SRAMs by unit (units as in
-doc/floorplan.rst, Cells by unit). The clock tree is traced from the clock
+Floorplan and clocking, section Cells by unit). The clock tree is traced from the clock
 ports through buffers and inverters, and each tree cell's power is shared
 among the units by the clock pins that it reaches. Flop power in the table
 is the cell's whole internal power, and the share of the clock pin is not

@@ -9,8 +9,8 @@ then measures the error vector of every data bin. The top loads allocation
 maps, starts the slices, turns each user's error sums into an rms EVM figure
 and streams the reports to the host.
 
-The ports, registers and report formats are in doc/interface.rst. The
-floorplan and clocking are derived in doc/floorplan.rst. This note gives the
+The ports, registers and report formats are in katla-ula interface. The
+floorplan and clocking are derived in Floorplan and clocking. This note gives the
 slot handling, the arithmetic, the memory maps and the unit boundaries.
 
 Levels
