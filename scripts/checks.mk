@@ -53,3 +53,35 @@ flat-timing-selftest: $(FLAT_INPUTS) build/flat/ss_reference.txt
 		echo "flat-timing-selftest: the top SPEF cut short passed"; exit 1; fi
 	@grep -q "pins on loaded nets have no parasitics" build/flat/selftest.log
 	@echo "flat-timing-selftest: the top SPEF cut short failed, as it must"
+
+# FORMAL
+# Landing registers of the sums queue, proved at one to three lanes for both
+# sets, with the covers that show the flush pattern reaches them. sby exits
+# non-zero on anything but a proof or a full cover, a time-out included.
+FORMAL_TASKS := own_1 own_2 own_3 image_1 image_2 image_3
+FORMAL_RUNS := $(FORMAL_TASKS) $(FORMAL_TASKS:%=cover_%)
+FORMAL_SBY = cd tests/formal && sby -f -d ../../build/formal/$(1) sums_queue.sby $(1) > ../../build/formal/$(1).log 2>&1
+
+.PHONY: formal formal-selftest $(FORMAL_RUNS:%=formal-%)
+
+formal: $(FORMAL_RUNS:%=formal-%)
+
+$(FORMAL_RUNS:%=formal-%): formal-%:
+	@mkdir -p build/formal
+	$(PYTHON) scripts/own_check.py formal_$* -- sh -c '$(call FORMAL_SBY,$*) || { tail -n 15 ../../build/formal/$*.log; exit 1; }'
+
+# The claim must fail with a trace when a lane may flush in three cycles in a
+# row (two lanes), and when a lane may send two image flushes in consecutive
+# frames (three lanes, without the supporting invariants, which break first).
+formal-selftest:
+	@mkdir -p build/formal
+	@for task in three_in_a_row pairs_back_to_back; do \
+		if (cd tests/formal && sby -f -d ../../build/formal/$$task sums_queue.sby $$task > ../../build/formal/$$task.log 2>&1); then \
+			echo "formal-selftest: $$task passed"; exit 1; fi; \
+		if ! grep -q "DONE (FAIL, rc=2)" build/formal/$$task.log \
+			|| ! grep -q "failed assertion .*landing_overwrite" build/formal/$$task.log \
+			|| ! ls build/formal/$$task/engine_0/trace*.vcd > /dev/null 2>&1; then \
+			tail -n 15 build/formal/$$task.log; echo "formal-selftest: $$task did not fail on an overwrite"; exit 1; fi; \
+		grep -o "failed assertion .*landing_overwrite.* step [0-9]*" build/formal/$$task.log | sed "s/^/formal-selftest: $$task /"; \
+	done
+	@echo "formal-selftest: both weakened patterns overwrite a landing register, as they must"
