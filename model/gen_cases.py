@@ -54,6 +54,7 @@ class Case:
     channel: list = None
     sigma: float = 90.0
     notes: list = field(default_factory=list)
+    lanes: tuple = (2,)                  # lane counts whose results must agree
 
 
 # SIGNAL MODEL
@@ -310,9 +311,51 @@ def case_empty():
                 ["16QAM signal on every RB with an all-zero allocation map"])
 
 
+# One user on each resource block, so that every image key segment is short.
+def one_block_users(rng, empty_block, block_user):
+    users = []
+    for rb in range(model.RBS):
+        number = 5 * rb % 64
+        if rb == empty_block:
+            users.append(block_user(number))
+            continue
+        users.append(User(number, 4, (rb,), symbols=ALL_SYMBOLS, dmrs=(),
+                          phi=rng.uniform(0, 65536),
+                          tau=timing_units(rng.uniform(-10, 10)),
+                          f=frequency_units(rng.uniform(-40, 40)),
+                          image=random_image(rng)))
+    return users
+
+
+def case_empty_rb():
+    rng = random.Random(1201)
+    users = one_block_users(rng, 10, lambda number: User(number, 4, (10,), symbols=ALL_SYMBOLS, dmrs=(),
+                                                         map_kind=0, signal=False))
+    return Case("empty_rb", 1202, users, random_channel(rng), 90.0,
+                ["256QAM on every RB, RB b for user 5b mod 64, except RB 10, which is kind 0",
+                 "(user 50, noise only) in every symbol, so the image keys of users 13 and 8",
+                 "change on consecutive bins at the start of RB 11",
+                 "the results are the same at one, two and three lanes"],
+                lanes=(1, 2, 3))
+
+
+def case_dmrs_odd_symbol():
+    rng = random.Random(1301)
+    users = one_block_users(rng, 10, lambda number: User(
+        number, 4, (10,), symbols=tuple(s for s in ALL_SYMBOLS if s != 5), dmrs=(5,),
+        phi=rng.uniform(0, 65536), tau=timing_units(rng.uniform(-10, 10)),
+        f=frequency_units(rng.uniform(-40, 40)), image=random_image(rng)))
+    return Case("dmrs_odd_symbol", 1302, users, random_channel(rng), 90.0,
+                ["256QAM on every RB, RB b for user 5b mod 64, except that user 50 on RB 10",
+                 "sends DMRS (kind 5) in symbol 5, so in that symbol alone the image keys of",
+                 "users 13 and 8 change on consecutive bins at the start of RB 11",
+                 "the results are the same at one, two and three lanes"],
+                lanes=(1, 2, 3))
+
+
 CASES = [case_workload, case_image_one_user, case_image_three_users, case_image_timing_frequency,
          case_channel_image, case_one_symbol_user, case_kind0_only_user, case_empty, case_scale_extremes,
-         case_twenty_users, case_dmrs_image]
+         case_twenty_users, case_dmrs_image, case_empty_rb, case_dmrs_odd_symbol]
 
 
 # BUILD AND WRITE
@@ -323,6 +366,10 @@ def build(case):
     corr_words = make_corrections(case, rng)
     bins = make_bins(case, rng)
     result = model.analyze_slot(bins, map_words, corr_words)
+    for lanes in case.lanes:
+        other = model.analyze_slot(bins, map_words, corr_words, lanes)
+        if other["slice_user_beats"] != result["slice_user_beats"]:
+            raise ValueError(f"{case.name}: the report at {lanes} lanes differs from the one at two")
     return map_words, corr_words, bins, result
 
 
