@@ -59,7 +59,8 @@
       "+test=jobs",
       "+test=tag_job",
       "+test=reset",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=image_keys"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,9 +1,14 @@
 // Slice testbench: the bin stream, the configuration and job ports and the slice report.
-module ula_slice_tb;
+module ula_slice_tb #(
+  parameter int LANES = 2
+);
   import ula_bench_pkg::*;
 
   localparam int CFG_WAIT_LIMIT = 64;
-  localparam int ANALYSIS_LIMIT = 36000;
+
+  // The limit holds at two lanes. Each further symbol that a lane takes adds 612 cycles to each of the five passes.
+  localparam int LANE_SYMBOLS = (SYMBOLS + LANES - 1) / LANES;
+  localparam int ANALYSIS_LIMIT = 36000 + 5 * 612 * (LANE_SYMBOLS - 7);
 
   // Stream faults
   localparam int FAULT_NONE = 0;
@@ -75,7 +80,12 @@ module ula_slice_tb;
   logic [3:0] scan_in = '0;
   logic [3:0] scan_out;
 
-  ula_slice dut (
+  // The sign-off runs take the slice's own LANES. Other lane counts are built with LANE_OVERRIDE defined.
+  ula_slice
+`ifdef LANE_OVERRIDE
+    #(.LANES (LANES))
+`endif
+  dut (
     .clk (clk),
     .rst_n (rst_n),
     .bin_valid (bin_valid),
@@ -322,6 +332,7 @@ module ula_slice_tb;
 
   // Analyses: their lengths, and the cycles from a slot's last beat to done
   longint analysis_start = 0;
+  longint analysis_cycles [$];
   longint pending_edge [$];
   bit analyzing_seen = 1'b0;
   bit pending_seen = 1'b0;
@@ -339,8 +350,12 @@ module ula_slice_tb;
       if (ctl_analyzing && !analyzing_seen) begin
         analysis_start = clk_edges;
       end
-      if (!ctl_analyzing && analyzing_seen && clk_edges - analysis_start > ANALYSIS_LIMIT) begin
-        error($sformatf("an analysis took %0d cycles", clk_edges - analysis_start));
+      if (!ctl_analyzing && analyzing_seen) begin
+        analysis_cycles.push_back(clk_edges - analysis_start);
+        if (clk_edges - analysis_start > ANALYSIS_LIMIT) begin
+          error($sformatf("an analysis took %0d cycles, the limit at %0d lanes is %0d", clk_edges - analysis_start,
+                          LANES, ANALYSIS_LIMIT));
+        end
       end
       if (ctl_pending && !pending_seen) begin
         pending_edge.push_back(clk_edges);
@@ -1076,6 +1091,38 @@ module ula_slice_tb;
     expect_reports_done("reset");
   endtask
 
+  // SHORT IMAGE KEY SEGMENTS
+  // One 256QAM user on each resource block. Resource block 10 has no data, in every symbol of empty_rb and in
+  // symbol 5 alone of dmrs_odd_symbol, so a lane flushes two image sets on consecutive bins at the start of block
+  // 11. The reports are the same at any lane count, and this test also runs at one and three lanes.
+  task automatic run_image_keys();
+    string names [2];
+    int limit;
+    names = '{"empty_rb", "dmrs_odd_symbol"};
+    limit = ANALYSIS_LIMIT + 2 * SLOT_BEATS + 4000;
+    for (int set = 0; set < 2; set++) begin
+      load_dataset(set, names[set]);
+    end
+    reset_slice();
+    ready_percent = 70;
+    for (int set = 0; set < 2; set++) begin
+      load_slice(set);
+      arm_job(set);
+      expect_packet(header(0, 1'b0, 1'b0, set, set_users[set], 0), set);
+      queue_good_slot(set, set[0]);
+      wait_packets(set + 1, limit, set_name[set]);
+      expect_final_words(set, set_users[set]);
+    end
+    expect_reports_done("short image key segments");
+    if (analysis_cycles.size() != 2) begin
+      error($sformatf("%0d analyses ended, expected 2", analysis_cycles.size()));
+    end
+    foreach (analysis_cycles[index]) begin
+      $display("%s at %0d lanes: analysis took %0d cycles (limit %0d)", names[index], LANES,
+               analysis_cycles[index], ANALYSIS_LIMIT);
+    end
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -1093,6 +1140,7 @@ module ula_slice_tb;
       "tag_job": run_tag_job();
       "saturation": run_saturation();
       "reset": run_reset();
+      "image_keys": run_image_keys();
       default: error($sformatf("no test named %s", test));
     endcase
     repeat (20) @(negedge clk);
