@@ -60,7 +60,8 @@
       "+test=tag_job",
       "+test=reset",
       "+test=saturation",
-      "+test=image_keys"
+      "+test=image_keys",
+      "+test=missed_queue"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1123,6 +1123,122 @@ module ula_slice_tb #(
     end
   endtask
 
+  // MISSED JOBS BEHIND PENDING RESULTS
+  // A missed job is used up at once, whatever waits. Up to eight missed reports wait in order behind the pending
+  // report, and later missed jobs are counted only.
+  task automatic wait_for(input string what, input int limit_cycles, ref logic signal);
+    int cycles;
+    cycles = 0;
+    while (signal !== 1'b1) begin
+      @(clk_sample);
+      cycles++;
+      if (cycles > limit_cycles) begin
+        error($sformatf("%s: not seen within %0d cycles", what, limit_cycles));
+        break;
+      end
+    end
+  endtask
+
+  // A job for a slot older than the held one; it must be decided within a few cycles and not stay armed.
+  task automatic arm_missed_job(input int slot, input int held_slot, input int last_slot, input int pending,
+                                input int drops, input int missed);
+    int cycles;
+    arm_job(slot);
+    cycles = 0;
+    while (ctl_armed || int'(ctl_missed) != missed) begin
+      @(clk_sample);
+      cycles++;
+      if (cycles > 64) begin
+        break;
+      end
+    end
+    repeat (500) @(negedge clk);
+    expect_state($sformatf("missed job for slot %0d", slot), 0, 1, 0, pending, 0, held_slot, last_slot, slot,
+                 drops, 0, 0, missed);
+  endtask
+
+  task automatic run_missed_queue();
+    int set;
+    int jobs [10];
+    set = 0;
+    load_dataset(set, "image_one_user");
+    reset_slice();
+    expect_idle_after_reset();
+    load_slice(set);
+
+    // Slot 0 analyzed with its report held back; slot 1 complete and held
+    ready_hold = 1'b1;
+    arm_job(0);
+    expect_packet(header(0, 1'b0, 1'b0, 0, set_users[set], 0), set);
+    queue_good_slot(set, 1'b0);
+    wait_for("results of slot 0", 2 * SLOT_BEATS + ANALYSIS_LIMIT, ctl_pending);
+    queue_good_slot(set, 1'b1);
+    wait_stream_idle(20000);
+    expect_state("slot 1 held behind the results of slot 0", 0, 1, 0, 1, 0, 1, 1, 0, 0, 0, 0, 0);
+
+    // Five missed jobs, one at a time
+    for (int job = 0; job < 5; job++) begin
+      arm_missed_job(65000 + job, 1, 1, 1, 0, job + 1);
+      expect_packet(header(0, 1'b0, 1'b1, 65000 + job, 0, 0), set);
+    end
+    if (packets_done != 0) begin
+      error($sformatf("%0d reports sent while rpt_ready was low", packets_done));
+    end
+    ready_hold = 1'b0;
+    wait_packets(6, 20000, "report of slot 0 and five missed reports");
+    repeat (500) @(negedge clk);
+    expect_state("after five missed reports", 0, 1, 0, 0, 0, 1, 1, 65004, 0, 0, 0, 5);
+    if (packets_done != 6) begin
+      error($sformatf("%0d reports sent, expected 6", packets_done));
+    end
+
+    // Slot 1 analyzed with its report held back; slot 2 held, then slot 3 dropped once that report is offered
+    write_user_words(set);
+    ready_hold = 1'b1;
+    arm_job(1);
+    expect_packet(header(0, 1'b0, 1'b0, 1, set_users[set], 0), set);
+    wait_for("results of slot 1", ANALYSIS_LIMIT, ctl_pending);
+    queue_good_slot(set, 1'b0);
+    wait_stream_idle(20000);
+    wait_for("header of slot 1", 1000, rpt_valid);
+    queue_slot(set, FAULT_INVERT, 0, 16'h0, 1'b0);
+    wait_stream_idle(20000);
+    expect_state("slot 2 held, slot 3 dropped", 0, 1, 0, 1, 0, 2, 3, 1, 1, 0, 0, 5);
+
+    // Ten missed jobs; the first eight are reported, the first with the drop. Slot 32770 lies half the slot count
+    // from the held slot, and slot 1 is missed twice.
+    jobs = '{1, 0, 65535, 50000, 32771, 32770, 40000, 1, 2000 + 32768, 12345 + 32768};
+    for (int job = 0; job < 10; job++) begin
+      arm_missed_job(jobs[job], 2, 3, 1, 1, 6 + job);
+      if (job < 8) begin
+        expect_packet(header(0, 1'b0, 1'b1, jobs[job], 0, job == 0), set);
+      end
+    end
+    ready_hold = 1'b0;
+    wait_packets(15, 20000, "report of slot 1 and eight missed reports");
+    repeat (2000) @(negedge clk);
+    if (packets_done != 15) begin
+      error($sformatf("%0d reports sent, expected 15: a job missed while eight reports waited was reported",
+                      packets_done));
+    end
+    expect_state("after eight missed reports", 0, 1, 0, 0, 0, 2, 3, jobs[9], 1, 0, 0, 15);
+
+    // With the queue empty, missed jobs are reported again
+    for (int job = 0; job < 2; job++) begin
+      expect_packet(header(0, 1'b0, 1'b1, 60000 + job, 0, 0), set);
+      arm_missed_job(60000 + job, 2, 3, 0, 1, 16 + job);
+    end
+    wait_packets(17, 20000, "missed reports with nothing pending");
+
+    // The held slot survived every missed job
+    write_user_words(set);
+    arm_job(2);
+    expect_packet(header(0, 1'b0, 1'b0, 2, set_users[set], 0), set);
+    wait_packets(18, ANALYSIS_LIMIT + 4000, "report of the held slot 2");
+    expect_state("after slot 2", 0, 0, 0, 0, 0, -1, 3, 2, 1, 0, 0, 17);
+    expect_reports_done("missed jobs behind pending results");
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -1141,6 +1257,7 @@ module ula_slice_tb #(
       "saturation": run_saturation();
       "reset": run_reset();
       "image_keys": run_image_keys();
+      "missed_queue": run_missed_queue();
       default: error($sformatf("no test named %s", test));
     endcase
     repeat (20) @(negedge clk);
