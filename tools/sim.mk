@@ -3,7 +3,7 @@ SIM_BUILD := build/sim
 SIM_TIMEOUT := timeout 300
 SRAM_MODELS := $(wildcard sim/*.sv)
 
-.PHONY: scan-shift scan-shift-selftest reset-sim reset-sim-selftest
+.PHONY: scan-shift scan-shift-selftest reset-sim reset-sim-selftest bench-lanes
 
 # CELL MODELS
 # The kit ships Verilog for its RVT cells only. The LVT and SLVT cells are
@@ -117,6 +117,36 @@ scan-shift-selftest: $(SIM_BUILD)/ula_slice/3_place.v $(SIM_BUILD)/ula_slice/cha
 	@grep -F "FAIL clock gate $$(sed -n 's/^clock gates: SE of \(.*\) tied low$$/\1/p' $(CUT_GATE)/clock_gates.log):" $(CUT_GATE)/run.log
 	@test $$(grep -c "FAIL clock gate" $(CUT_GATE)/run.log) -eq 1
 	@echo "scan-shift-selftest: the broken chain and the gate without scan_en failed, as they must"
+
+# LANE COUNTS
+# The sign-off bench takes the slice at its default of two lanes. The image
+# key test also runs at one and three lanes in the simulator's Verilator
+# mode, where its reports must be the same. LANE_OVERRIDE lets the bench's
+# LANES parameter reach the slice.
+LANES_BUILD := $(SIM_BUILD)/lanes
+LANE_COUNTS := 1 3
+LANE_BENCH := tb/ula_bench_pkg.sv tb/ula_slice_tb.sv
+LANE_CELLS := $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+LANE_RUN := +verilator+seed+1 +test=image_keys +period_ns=0.90422
+
+$(LANES_BUILD)/%/obj/bench: $(SLICE_RTL) $(SRAM_MODELS) $(LANE_CELLS) $(LANE_BENCH) tools/sim.mk
+	@mkdir -p $(LANES_BUILD)/$*
+	$(SIMULATOR) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --top-module ula_slice_tb \
+		+define+LANE_OVERRIDE -GLANES=$* -Mdir $(LANES_BUILD)/$*/obj -o bench \
+		$(SLICE_RTL) $(SRAM_MODELS) $(LANE_CELLS) $(LANE_BENCH) > $(LANES_BUILD)/$*/compile.log 2>&1 \
+		|| (tail -n 30 $(LANES_BUILD)/$*/compile.log; exit 1)
+
+# The bench reads its datasets from the project's root, and ends with
+# BENCH PASS or BENCH FAIL whatever its exit code.
+bench-lanes-%: $(LANES_BUILD)/%/obj/bench
+	$(SIM_TIMEOUT) $< $(LANE_RUN) > $(LANES_BUILD)/$*/run.log 2>&1 || (tail -n 20 $(LANES_BUILD)/$*/run.log; exit 1)
+	@if grep -q "^BENCH PASS" $(LANES_BUILD)/$*/run.log; then grep "analysis took" $(LANES_BUILD)/$*/run.log; else \
+		grep -m 11 "^ERROR\|^BENCH FAIL" $(LANES_BUILD)/$*/run.log; \
+		echo "bench-lanes: the image key test fails at $* lanes"; exit 1; fi
+
+bench-lanes: $(LANE_COUNTS:%=bench-lanes-%)
+
+.PRECIOUS: $(LANES_BUILD)/%/obj/bench
 
 # RESET
 # The RTL runs in four states from X. The top takes every RTL file, slices
