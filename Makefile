@@ -18,9 +18,10 @@ include tools/lockstep.mk
 .DEFAULT_GOAL := test
 
 # The test command: the model, the checks' own self-tests, the benches with
-# their coverage and mutants, the flow at full size through detailed routing and its ECO
-# at both levels, and the checks of its results.
-test: model-test kit check-kit-selftest check-floorplan-selftest bench \
+# their coverage and mutants, the slice bench at one and three lanes, the flow
+# at full size through detailed routing and its ECO at both levels, and the
+# checks of its results.
+test: model-test kit check-kit-selftest check-floorplan-selftest bench bench-lanes \
 	check-kit check-kit-placed check-floorplan early check-route \
 	equiv equiv-selftest scan-shift scan-shift-selftest reset-sim reset-sim-selftest \
 	sram-ports sram-ports-selftest
