@@ -353,9 +353,43 @@ def case_dmrs_odd_symbol():
                 lanes=(1, 2, 3))
 
 
+def case_hopping_users():
+    rng = random.Random(1401)
+    parities = ((tuple(range(0, model.SYMBOLS, 2)), 0), (tuple(range(1, model.SYMBOLS, 2)), 32))
+    truth = {}
+    users = []
+    for symbols, offset in parities:
+        for rb in range(model.RBS):
+            number = (5 * rb + offset) % 64
+            if number not in truth:
+                truth[number] = dict(phi=rng.uniform(0, 65536), tau=timing_units(rng.uniform(-10, 10)),
+                                     f=frequency_units(rng.uniform(-40, 40)), image=random_image(rng))
+            if rb == 10:
+                users.append(User(number, 4, (rb,), symbols=symbols, dmrs=(), map_kind=0, signal=False,
+                                  **truth[number]))
+            else:
+                users.append(User(number, 4, (rb,), symbols=symbols, dmrs=(), **truth[number]))
+
+    # The host has one estimate for a user, made on its first RB with a signal
+    starts = {}
+    for user in users:
+        if user.signal and user.user not in starts:
+            starts[user.user] = near_start(user, rng)
+    for user in users:
+        user.start = starts[user.user]
+    return Case("hopping_users", 1402, users, random_channel(rng), 90.0,
+                ["256QAM on every RB: RB b for user 5b mod 64 in even symbols and for user",
+                 "5b + 32 mod 64 in odd ones, so most users hop between two RBs; RB 10 is kind 0",
+                 "(noise only) in every symbol, so at the start of RB 11 the lanes of even and",
+                 "odd symbols flush the image sets of four users (13, 8, 45 and 40) within a few cycles",
+                 "the results are the same at one, two and three lanes"],
+                lanes=(1, 2, 3))
+
+
 CASES = [case_workload, case_image_one_user, case_image_three_users, case_image_timing_frequency,
          case_channel_image, case_one_symbol_user, case_kind0_only_user, case_empty, case_scale_extremes,
-         case_twenty_users, case_dmrs_image, case_empty_rb, case_dmrs_odd_symbol]
+         case_twenty_users, case_dmrs_image, case_empty_rb, case_dmrs_odd_symbol,
+         case_hopping_users]
 
 
 # BUILD AND WRITE
@@ -393,7 +427,11 @@ def middle_error(user, rot_word):
 
 
 def user_rows(case, corr_words, result):
-    by_number = {user.user: user for user in case.users}
+    # A user with several entries is described by its first one that sends
+    by_number = {}
+    for user in case.users:
+        if user.user not in by_number or (user.signal and not by_number[user.user].signal):
+            by_number[user.user] = user
     rows = []
     for index, number in enumerate(result["users"]):
         user = by_number[number]
