@@ -1092,20 +1092,22 @@ module ula_slice_tb #(
   endtask
 
   // SHORT IMAGE KEY SEGMENTS
-  // One 256QAM user on each resource block. Resource block 10 has no data, in every symbol of empty_rb and in
-  // symbol 5 alone of dmrs_odd_symbol, so a lane flushes two image sets on consecutive bins at the start of block
-  // 11. The reports are the same at any lane count, and this test also runs at one and three lanes.
+  // One 256QAM user on each resource block. Resource block 10 has no data, in every symbol of empty_rb and
+  // hopping_users and in symbol 5 alone of dmrs_odd_symbol, so a lane flushes two image sets on consecutive bins at
+  // the start of block 11. In hopping_users the users of odd symbols differ from those of even ones, so two lanes
+  // flush four image sets within a few cycles. The reports are the same at any lane count, and this test also runs
+  // at one and three lanes.
   task automatic run_image_keys();
-    string names [2];
+    string names [3];
     int limit;
-    names = '{"empty_rb", "dmrs_odd_symbol"};
+    names = '{"empty_rb", "dmrs_odd_symbol", "hopping_users"};
     limit = ANALYSIS_LIMIT + 2 * SLOT_BEATS + 4000;
-    for (int set = 0; set < 2; set++) begin
+    for (int set = 0; set < 3; set++) begin
       load_dataset(set, names[set]);
     end
     reset_slice();
     ready_percent = 70;
-    for (int set = 0; set < 2; set++) begin
+    for (int set = 0; set < 3; set++) begin
       load_slice(set);
       arm_job(set);
       expect_packet(header(0, 1'b0, 1'b0, set, set_users[set], 0), set);
@@ -1114,8 +1116,8 @@ module ula_slice_tb #(
       expect_final_words(set, set_users[set]);
     end
     expect_reports_done("short image key segments");
-    if (analysis_cycles.size() != 2) begin
-      error($sformatf("%0d analyses ended, expected 2", analysis_cycles.size()));
+    if (analysis_cycles.size() != 3) begin
+      error($sformatf("%0d analyses ended, expected 3", analysis_cycles.size()));
     end
     foreach (analysis_cycles[index]) begin
       $display("%s at %0d lanes: analysis took %0d cycles (limit %0d)", names[index], LANES,
