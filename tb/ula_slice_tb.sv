@@ -1143,7 +1143,7 @@ module ula_slice_tb #(
 
   // A job for a slot older than the held one; it must be decided within a few cycles and not stay armed.
   task automatic arm_missed_job(input int slot, input int held_slot, input int last_slot, input int pending,
-                                input int drops, input int missed);
+                                input int drops, input int tag_errors, input int missed);
     int cycles;
     arm_job(slot);
     cycles = 0;
@@ -1156,7 +1156,7 @@ module ula_slice_tb #(
     end
     repeat (500) @(negedge clk);
     expect_state($sformatf("missed job for slot %0d", slot), 0, 1, 0, pending, 0, held_slot, last_slot, slot,
-                 drops, 0, 0, missed);
+                 drops, 0, tag_errors, missed);
   endtask
 
   task automatic run_missed_queue();
@@ -1180,7 +1180,7 @@ module ula_slice_tb #(
 
     // Five missed jobs, one at a time
     for (int job = 0; job < 5; job++) begin
-      arm_missed_job(65000 + job, 1, 1, 1, 0, job + 1);
+      arm_missed_job(65000 + job, 1, 1, 1, 0, 0, job + 1);
       expect_packet(header(0, 1'b0, 1'b1, 65000 + job, 0, 0), set);
     end
     if (packets_done != 0) begin
@@ -1194,26 +1194,27 @@ module ula_slice_tb #(
       error($sformatf("%0d reports sent, expected 6", packets_done));
     end
 
-    // Slot 1 analyzed with its report held back; slot 2 held, then slot 3 dropped once that report is offered
+    // Slot 1 analyzed with its report held back. Once its header is offered, slot 2 is lost to a tag error, slot 3
+    // is held and slot 4 dropped.
     write_user_words(set);
     ready_hold = 1'b1;
     arm_job(1);
     expect_packet(header(0, 1'b0, 1'b0, 1, set_users[set], 0), set);
     wait_for("results of slot 1", ANALYSIS_LIMIT, ctl_pending);
-    queue_good_slot(set, 1'b0);
-    wait_stream_idle(20000);
     wait_for("header of slot 1", 1000, rpt_valid);
+    queue_slot(set, FAULT_DROP, 9 * SYMBOL_BEATS + 200, 16'h0, 1'b0);
+    queue_good_slot(set, 1'b1);
     queue_slot(set, FAULT_INVERT, 0, 16'h0, 1'b0);
-    wait_stream_idle(20000);
-    expect_state("slot 2 held, slot 3 dropped", 0, 1, 0, 1, 0, 2, 3, 1, 1, 0, 0, 5);
+    wait_stream_idle(40000);
+    expect_state("slot 3 held, slot 4 dropped", 0, 1, 0, 1, 0, 3, 4, 1, 1, 0, 1, 5);
 
-    // Ten missed jobs; the first eight are reported, the first with the drop. Slot 32770 lies half the slot count
-    // from the held slot, and slot 1 is missed twice.
-    jobs = '{1, 0, 65535, 50000, 32771, 32770, 40000, 1, 2000 + 32768, 12345 + 32768};
+    // Ten missed jobs; the first eight are reported, the first with the tag error and the drop. Slot 32771 lies
+    // half the slot count from the held slot, and slot 2 is missed twice.
+    jobs = '{2, 0, 65535, 50000, 32772, 32771, 40000, 2, 2003 + 32768, 12348 + 32768};
     for (int job = 0; job < 10; job++) begin
-      arm_missed_job(jobs[job], 2, 3, 1, 1, 6 + job);
+      arm_missed_job(jobs[job], 3, 4, 1, 1, 1, 6 + job);
       if (job < 8) begin
-        expect_packet(header(0, 1'b0, 1'b1, jobs[job], 0, job == 0), set);
+        expect_packet(header(0, job == 0, 1'b1, jobs[job], 0, job == 0), set);
       end
     end
     ready_hold = 1'b0;
@@ -1223,21 +1224,21 @@ module ula_slice_tb #(
       error($sformatf("%0d reports sent, expected 15: a job missed while eight reports waited was reported",
                       packets_done));
     end
-    expect_state("after eight missed reports", 0, 1, 0, 0, 0, 2, 3, jobs[9], 1, 0, 0, 15);
+    expect_state("after eight missed reports", 0, 1, 0, 0, 0, 3, 4, jobs[9], 1, 0, 1, 15);
 
     // With the queue empty, missed jobs are reported again
     for (int job = 0; job < 2; job++) begin
       expect_packet(header(0, 1'b0, 1'b1, 60000 + job, 0, 0), set);
-      arm_missed_job(60000 + job, 2, 3, 0, 1, 16 + job);
+      arm_missed_job(60000 + job, 3, 4, 0, 1, 1, 16 + job);
     end
     wait_packets(17, 20000, "missed reports with nothing pending");
 
     // The held slot survived every missed job
     write_user_words(set);
-    arm_job(2);
-    expect_packet(header(0, 1'b0, 1'b0, 2, set_users[set], 0), set);
-    wait_packets(18, ANALYSIS_LIMIT + 4000, "report of the held slot 2");
-    expect_state("after slot 2", 0, 0, 0, 0, 0, -1, 3, 2, 1, 0, 0, 17);
+    arm_job(3);
+    expect_packet(header(0, 1'b0, 1'b0, 3, set_users[set], 0), set);
+    wait_packets(18, ANALYSIS_LIMIT + 4000, "report of the held slot 3");
+    expect_state("after slot 3", 0, 0, 0, 0, 0, -1, 4, 3, 1, 0, 1, 17);
     expect_reports_done("missed jobs behind pending results");
   endtask
 
