@@ -1233,12 +1233,23 @@ module ula_slice_tb #(
     end
     wait_packets(17, 20000, "missed reports with nothing pending");
 
-    // The held slot survived every missed job
+    // The held slot survived every missed job. Its report is held back while slot 5 is captured, and the job for
+    // slot 5 waits for that report to be taken. Slot 5 starts from the corrections that slot 3 left, so only the
+    // header of its report is checked.
     write_user_words(set);
+    ready_hold = 1'b1;
     arm_job(3);
     expect_packet(header(0, 1'b0, 1'b0, 3, set_users[set], 0), set);
-    wait_packets(18, ANALYSIS_LIMIT + 4000, "report of the held slot 3");
-    expect_state("after slot 3", 0, 0, 0, 0, 0, -1, 4, 3, 1, 0, 1, 17);
+    wait_for("results of slot 3", ANALYSIS_LIMIT, ctl_pending);
+    queue_good_slot(set, 1'b0);
+    wait_stream_idle(20000);
+    arm_job(5);
+    repeat (2000) @(negedge clk);
+    expect_state("job for slot 5 behind the results of slot 3", 0, 1, 0, 1, 1, 5, 5, 5, 1, 0, 1, 17);
+    expect_packet(header(0, 1'b0, 1'b0, 5, set_users[set], 0), -1);
+    ready_hold = 1'b0;
+    wait_packets(19, ANALYSIS_LIMIT + 4000, "reports of slots 3 and 5");
+    expect_state("after slot 5", 0, 0, 0, 0, 0, -1, 5, 5, 1, 0, 1, 17);
     expect_reports_done("missed jobs behind pending results");
   endtask
 
