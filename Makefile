@@ -24,7 +24,7 @@ include tools/lockstep.mk
 test: model-test kit check-kit-selftest check-floorplan-selftest bench bench-lanes \
 	check-kit check-kit-placed check-floorplan early check-route \
 	equiv equiv-selftest scan-shift scan-shift-selftest reset-sim reset-sim-selftest \
-	sram-ports sram-ports-selftest
+	sram-ports sram-ports-selftest formal formal-selftest
 
 model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
