@@ -341,6 +341,28 @@ router's count at its end. Cell area leaves out taps, fill and decap.
      - 0
      - 2,653 of its own
      - spares.rst
+   * - S17
+     - ``ula_slice``
+     - 7c50fe1
+     - ECO, whole sign-off (PASS, recorded)
+     - +21.0 (ECO stage); +28.7 (sign-off, SS)
+     - 0
+     - +11.5 (sign-off, FF)
+     - 36
+     - 0
+     - 15,335
+     - fixes.rst
+   * - T15
+     - ``katla_ula``
+     - 7c50fe1, slice S17
+     - ECO, whole sign-off (PASS, recorded)
+     - +33.1 (ECO stage); +20.9 (sign-off, SS)
+     - 0
+     - +13.7 (sign-off, FF)
+     - 4
+     - 0
+     - 2,588 of its own
+     - fixes.rst
 
 The release commit 6c01b55 of 1.2 was built again from a clean clone with
 an empty build folder by one uninterrupted ``make signoff
