@@ -107,7 +107,10 @@ The scan ports are now constrained from what ``scan_en`` holds in each mode:
 The cut rests on the equivalence check (``make equiv``), which proves the
 final netlist with ``scan_en`` held low equal to the RTL, from which the
 scan ports are removed. No register and no functional output can then depend
-on ``scan_in``. ``scan_out`` is read by the tester in ``shift`` only.
+on ``scan_in``. At the top the check's copy of the netlist has its flops' SI
+pins tied low, which changes nothing while SE is low, so there it shows that
+``scan_in`` reaches no D pin or output, and the flops' own function keeps SI
+unselected. ``scan_out`` is read by the tester in ``shift`` only.
 
 Slice ports and the band
 ------------------------

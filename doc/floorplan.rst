@@ -264,21 +264,21 @@ placed and the final layouts, and on the final one that no spare has moved.
      - 43
      - 688
      - 87.8
-     - 0.69% of 99,242
+     - 0.66% of 103,597 (S17)
    * - ``katla_ula``
      - 48 um
      - a tenth
      - 78
      - 1,248
      - 159.2
-     - 5.97% of 20,902
+     - 5.99% of 20,842 (T15)
 
 In the slice the spares are well inside the aim of 0.5 to 2% of the level's
-cells. At the top the 30 um rule sets the count instead. The band is 780 um
-long and 127 um high, and its 17,500 cells are spread along all of it at 2.4%
-of the row area, so cover within 28 um takes at least 60 groups on any
+cells. At the top the 30 um rule sets the count instead. The band is about 790 um
+long and 130 um high (T15), and its 17,500 cells were spread along all of it
+at 2.4% of the row area on T13, so cover within 28 um takes at least 60 groups on any
 lattice. That is over 1,000 spare cells, 6.0% of the top's own cells (run
-T13), or 0.87% of the chip's 616,354 cells with the six slices' spares
+T15), or 0.84% of the chip's 642,424 cells with the six slices' spares
 counted. The share is over the aim, and we keep the cover, since a spare
 that is too far away cannot serve a metal change at all.
 
@@ -482,10 +482,11 @@ therefore balances the levels again on the extracted wires:
 The balance works at SS alone. Wire delay is the same at SS and FF here
 (one set of extraction rules), while the cells speed up at FF, and the LVT
 trim gains more at SS, so a balanced branch drifts at FF by its own mix. On
-T13 the slices' registers run -4.0 to +5.8 ps from the top's at SS and -2.9
+T13 the slices' registers ran -4.0 to +5.8 ps from the top's at SS and -2.9
 to +17.1 ps at FF (``u_slice5``). Balancing on both corners was tried and
 not kept (Release 1.2: the slice's margin, section One latency at both
-corners).
+corners). On T15 they run -1.5 to +6.1 ps at SS and +0.8 to +7.6 ps at FF,
+within 10 ps at both corners with the same balance.
 
 Clock gates are placed by their sinks once the cells have a global place.
 A gate in front of an SRAM stands just outside the macro's clock pin, and
